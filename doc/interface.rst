@@ -1,0 +1,526 @@
+Interface of the dispatch and combine engine
+============================================
+
+The block has two clocks, ``clk`` for the three engines and ``pclk`` for the APB registers. Every data interface is a
+valid and ready handshake on ``clk``. A transfer happens at a rising edge of ``clk`` at which valid and ready are both
+high. Every ready and valid output comes straight from a flop, and no ready depends on the beat being presented.
+
+Element ``i`` of a data bus lies at bits ``[16i+15:16i]`` for BF16 and ``[8i+7:8i]`` for FP8, so element 0 is the
+least significant.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 909 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 5 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``tok_data``
+     - in
+     - 512
+     - clk
+     - 32 BF16 elements of one block
+   * - ``tok_route``
+     - in
+     - 64
+     - clk
+     - route of the chunk (see below)
+   * - ``tok_valid`` / ``tok_ready``
+     - in / out
+     - 1 / 1
+     - clk
+     - token-in handshake
+   * - ``dsp_data``
+     - out
+     - 256
+     - clk
+     - 32 E4M3 elements
+   * - ``dsp_scale``
+     - out
+     - 8
+     - clk
+     - E8M0 block scale
+   * - ``dsp_header``
+     - out
+     - 48
+     - clk
+     - message header (see below)
+   * - ``dsp_valid`` / ``dsp_ready``
+     - out / in
+     - 1 / 1
+     - clk
+     - dispatch-out handshake
+   * - ``rcv_data``
+     - in
+     - 256
+     - clk
+     - one slot-buffer row, 32 E4M3
+   * - ``rcv_scale``
+     - in
+     - 8
+     - clk
+     - E8M0 scale of the row
+   * - ``rcv_header``
+     - in
+     - 32
+     - clk
+     - remote write header (see below)
+   * - ``rcv_valid`` / ``rcv_ready``
+     - in / out
+     - 1 / 1
+     - clk
+     - receive-in handshake
+   * - ``exp_data``
+     - out
+     - 256
+     - clk
+     - one row for a local expert, 32 E4M3
+   * - ``exp_scale``
+     - out
+     - 8
+     - clk
+     - E8M0 scale of the row
+   * - ``exp_header``
+     - out
+     - 16
+     - clk
+     - row header (see below)
+   * - ``exp_valid`` / ``exp_ready``
+     - out / in
+     - 1 / 1
+     - clk
+     - expert-out handshake
+   * - ``ret_data``
+     - in
+     - 256
+     - clk
+     - 16 BF16 elements of a returned row
+   * - ``ret_header``
+     - in
+     - 32
+     - clk
+     - gate, token slot, beat, count (see below)
+   * - ``ret_valid`` / ``ret_ready``
+     - in / out
+     - 1 / 1
+     - clk
+     - return-in handshake
+   * - ``cmb_data``
+     - out
+     - 256
+     - clk
+     - 16 BF16 elements of a finished row
+   * - ``cmb_header``
+     - out
+     - 16
+     - clk
+     - token slot and beat
+   * - ``cmb_valid`` / ``cmb_ready``
+     - out / in
+     - 1 / 1
+     - clk
+     - combine-out handshake
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata`` / ``apb_prdata``
+     - in / out
+     - 32 / 32
+     - pclk
+     - write and read data
+   * - ``apb_pready`` / ``apb_pslverr``
+     - out
+     - 1 / 1
+     - pclk
+     - always ready, error on a refused access
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - interrupt, active high, from a flop
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in`` / ``scan_out``
+     - in / out
+     - 16 / 16
+     -
+     - scan chains, stitched after placement (``scan_out`` is 0 in the RTL)
+
+The interfaces sit on the west edge, north to south, in the order token-in, dispatch-out, receive-in, expert-out,
+return-in, combine-out. Clocks, resets, APB, ``irq`` and scan sit on the north edge.
+
+Token-in
+--------
+
+A chunk is 4 beats of 32 BF16 elements (128 elements of one token). Each beat carries the route. A marker is a single
+beat without data that closes the sender's current round.
+
+.. list-table:: ``tok_route``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 4:0, 9:5, 14:10, 19:15
+     - logical experts 0 to 3 of the token (0 to 31)
+   * - 24:20
+     - token slot (0 to 31)
+   * - 26:25
+     - beat within the chunk (0 to 3)
+   * - 27
+     - marker: closes the round, data and the other fields are ignored
+   * - 63:28
+     - reserved, ignored
+
+Rules:
+
+- The beats of a chunk come in order 0 to 3. The experts and the token slot are taken from beat 0.
+- A beat whose beat field differs from the beat that dispatch expects is discarded and counted as a sequence error
+  (``DSP_ERRORS``, interrupt bit 1). Dispatch then waits for a beat 0. After a core reset the source restarts at a chunk
+  boundary.
+- A round holds at most 2 chunks, because every sender has 2 slots in each buffer of each receiver. A third chunk in a
+  round is discarded whole and counted.
+- Round ``r`` uses buffer ``r mod 2`` at every receiver. A transfer that opens a round (the first chunk, or a marker
+  with no chunk before it) is held at token-in with ``tok_ready`` low until every active device has released that
+  buffer (see receive-in, type 2). So ``dsp_ready`` never waits for a release, and releases never wait behind a chunk.
+
+Dispatch-out
+------------
+
+Every token-in beat that is not discarded leaves as one dispatch-out message, in order, a fixed number of cycles (at most 9)
+after it is accepted when ``dsp_ready`` has been high (``FIGURE dispatch_latency_cycles``). A buffer release is inserted between
+two chunks, for which ``tok_ready`` drops for one cycle.
+
+.. list-table:: ``dsp_header``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - type: 0 chunk beat, 1 round end, 2 buffer release, 3 never sent
+   * - 33:2
+     - physical expert mask, bit ``4 * device + local expert``; 0 for types 1 and 2
+   * - 38:34
+     - token slot
+   * - 40:39
+     - beat
+   * - 41
+     - buffer: the round's buffer (types 0 and 1), or the released buffer of this device (type 2)
+   * - 42
+     - slot of the chunk within the round (0 or 1)
+   * - 44:43
+     - contribution count minus one: number of distinct physical experts in the mask, minus one
+   * - 47:45
+     - own device id (``DEVICE``)
+
+The mask is the OR of ``1 << EXPERT_MAP[e]`` over the four logical experts, so a repeated expert or a map that joins
+two logical experts gives a count below 4. For types 1 and 2, data and scale are 0.
+
+The link adapter delivers a chunk beat to each device whose four mask bits are not all zero, as a receive-in data row
+with those four bits as the local expert mask. It delivers a round end as a completion flag, and a release as a
+release, to every active device.
+
+Quantizer
+---------
+
+Each beat is one block of 32 BF16 elements with one E8M0 scale. Let ``E`` be the largest exponent field of the block.
+
+- Scale code: ``0xFF`` if any element is an infinity or a NaN, else ``E - 8``, or ``0x00`` when ``E`` is below 8.
+- With code ``0xFF`` every element is ``0x7F`` (E4M3 NaN).
+- Otherwise each element is divided by ``2^(code - 127)``, rounded to nearest even to E4M3 (bias 7, subnormal step
+  ``2^-9``) and clipped to plus or minus 448 (``0x7E`` / ``0xFE``). Zeros and BF16 subnormals give a zero of the same
+  sign.
+
+The scale is a power of two, so the division only moves the exponent. A block whose largest element has a large
+mantissa (above 1.75 times ``2^(E-127)``) clips, for example a maximum of 1.875 times a power of two.
+
+Receive-in
+----------
+
+.. list-table:: ``rcv_header``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - type: 0 data row, 1 completion flag, 2 buffer release from a peer, 3 invalid
+   * - 4:2
+     - sender device (data, flag) or releasing device (release)
+   * - 5
+     - slot (0 or 1)
+   * - 6
+     - buffer
+   * - 8:7
+     - beat
+   * - 12:9
+     - local expert mask
+   * - 17:13
+     - token slot
+   * - 19:18
+     - contribution count minus one
+   * - 31:20
+     - reserved, ignored
+
+A data row is written to row ``{SLOT_BASE[sender], slot, beat}`` of the buffer named in the header. Its scale goes to
+a flop array beside the buffer, and header fields go to a slot table. The rows of a chunk take one slot, and the slot is
+marked used for the local experts of its mask when beat 3 arrives.
+
+A buffer is complete when every active device (``DEVICE`` mask) has written its completion flag for it. It is then
+drained: for each local expert 0 to 3 in turn, every used slot of that expert in ascending order of ``{sender, slot}``
+(the prefix sum over the 16-slot bitmap gives each slot's place in the batch), beats 0 to 3. When the drain ends, the
+flags and bitmap are cleared, the buffer is free, and receive asks dispatch to send a release of it.
+
+A release (type 2) from device ``d`` for buffer ``b`` gives dispatch back its right to open a round on ``b`` at ``d``.
+
+Writes that break the protocol are accepted, discarded, counted in ``RCV_ERRORS`` and raise interrupt bit 0, so
+``rcv_ready`` never depends on content:
+
+- a data row or flag to a buffer that is complete or draining;
+- a data row or flag from a sender whose flag for that buffer is already set (data after its own flag);
+- a release for a buffer that this device has not used since its last release;
+- type 3.
+
+``rcv_ready`` falls only for reset, for a disabled receive engine, or when the input skid buffer is full.
+
+Expert-out
+----------
+
+.. list-table:: ``exp_header``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - local expert
+   * - 4:2
+     - sender device of the row
+   * - 6:5
+     - beat
+   * - 11:7
+     - token slot at the sender
+   * - 13:12
+     - contribution count minus one
+   * - 14
+     - last: the final beat of this expert's batch in this buffer
+   * - 15
+     - 0
+
+A chunk that goes to two local experts of this device leaves twice, once in each batch. An expert with no row in a
+buffer gets no beat. The sender field lets the expert return its result to the right device.
+
+Return-in
+---------
+
+.. list-table:: ``ret_header``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - gate, BF16
+   * - 20:16
+     - token slot
+   * - 23:21
+     - beat (0 to 7): elements ``16 * beat`` to ``16 * beat + 15`` of the row
+   * - 25:24
+     - contribution count minus one
+   * - 31:26
+     - reserved, ignored
+
+Each element is multiplied by the gate and added to the token's FP32 accumulator. Updates to one accumulator line are
+applied in arrival order. A second update to a line still in flight waits at decode, and the port may stall for it.
+
+A token's row is finished when ``8 * count`` beats have been added, with the count of the first beat that the row
+received. It then leaves as 8 combine-out beats. A return to a token slot whose row is still leaving waits in the skid
+buffer, which stalls the port.
+
+Arithmetic:
+
+- Products and sums are IEEE binary32 with round to nearest even. Subnormal inputs, products and sums are flushed to
+  zero of the same sign. Overflow gives infinity. Every NaN result is ``0x7FC00000``. Infinity minus infinity is NaN.
+- A line's first update adds the product to +0.
+- The finished row is rounded to BF16 by round to nearest even. A NaN gives ``0x7FC0``.
+
+Combine-out
+-----------
+
+``cmb_header[4:0]`` is the token slot, ``[7:5]`` the beat, and ``[15:8]`` are 0. The 8 beats of a row leave in order.
+Rows leave in the order in which they finished.
+
+Registers
+---------
+
+The registers are on ``pclk``. ``apb_pready`` is always 1. An access to an unmapped address reads 0, writes nothing and
+returns ``apb_pslverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] dispatch enable, [1] receive enable, [2] combine enable
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0x7
+     - [0] dispatch idle, [1] receive idle, [2] combine idle, as seen through a synchronizer
+   * - 0x008
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] receive protocol error, [1] dispatch sequence error, [2] core reset seen
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits; ``irq`` is the OR of status and enable
+   * - 0x010
+     - ``DEVICE``
+     - RW
+     - 0xFF00
+     - [2:0] own device id, [15:8] active device mask
+   * - 0x014
+     - ``RCV_ERRORS``
+     - RO
+     - 0
+     - [15:0] discarded receive writes, saturating
+   * - 0x018
+     - ``DSP_ERRORS``
+     - RO
+     - 0
+     - [15:0] discarded token beats, saturating
+   * - 0x020
+     - ``SLOT_BASE``
+     - RW
+     - 0xFAC688
+     - [3s+2:3s] region of sender s in both slot buffers
+   * - 0x040 to 0x05C
+     - ``EXPERT_MAP0`` to ``7``
+     - RW
+     - identity
+     - byte ``j`` of ``EXPERT_MAP k``, bits [4:0]: physical expert of logical expert ``4k + j``
+
+The ``clk`` engines read copies of ``DEVICE``, ``SLOT_BASE`` and the expert map, which are loaded when the engine's
+synchronized enable rises. A write to ``EXPERT_MAP`` is refused with ``apb_pslverr`` while ``CTRL[0]`` is set or
+dispatch is not idle. A write to ``SLOT_BASE`` is refused while ``CTRL[1]`` is set or receive is not idle. A write to
+``DEVICE`` is refused while any enable is set or any engine is not idle. A refused write changes nothing.
+
+Events (discarded writes, sequence errors) are counted in ``clk`` and passed to ``pclk`` by a request and acknowledge
+handshake, which adds the counts and sets the sticky status bits. Two events in consecutive cycles are both counted.
+
+Enables and idle
+----------------
+
+An engine starts when its synchronized enable rises after it was seen low since the last core reset. When its enable
+falls, it stops at a boundary and its input ready falls:
+
+- dispatch finishes the chunk that it has started, then holds ``tok_ready`` low;
+- receive holds ``rcv_ready`` low at once and finishes a drain that has begun;
+- combine holds ``ret_ready`` low at once, and finishes the updates and rows already accepted.
+
+Messages already accepted always leave. An engine is idle when it is stopped and holds no beat.
+
+Resets
+------
+
+Each domain has a reset synchronizer in which only the first flop is cleared asynchronously, followed by three plain
+flops. Readies and valids take their reset from the third flop and all other state from the fourth, so every flop sees
+the reset at a known edge, and a ready is low before the state behind it is cleared. Each reset is also synchronized
+into the other domain.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - what
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - beats in skid buffers and pipelines
+     - discarded
+     - kept, and leave as usual
+   * - accumulators and rows in flight
+     - discarded (line-valid and row counts cleared)
+     - finished and sent
+   * - slot buffers, flags, credits
+     - cleared, both buffers free
+     - kept; a drain that has begun finishes
+   * - readies
+     - low from the first edge of the reset
+     - fall at the next boundary, as for a disable
+   * - registers
+     - kept; ``IRQ_STATUS[2]`` is set
+     - return to their defaults
+   * - engines after the reset
+     - stay stopped until software clears and sets their enable
+     - stopped, since the enables are 0
+   * - event handshake
+     - held idle, pending events lost
+     - held idle, pending events lost
+
+After a core reset, the peers restart their rounds first, so that both ends of the exchange start from buffer 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two updates to one accumulator line
+     - applied in arrival order; the second waits at decode until the first is written
+   * - a return to a token slot whose row is leaving
+     - waits in the skid buffer until the row has left
+   * - a write to a draining or complete slot buffer
+     - discarded and counted
+   * - data after the sender's own flag for that buffer
+     - discarded and counted
+   * - a flag before its data
+     - the flag is taken; data that follows it is discarded
+   * - a release request and a chunk at dispatch
+     - the release goes between chunks, never inside one
+   * - an APB map write while its engine is enabled or busy
+     - refused with ``apb_pslverr``
+   * - events in the same cycle or consecutive cycles
+     - all counted; counts saturate at 0xFFFF
+   * - readout and a lane read of one bank
+     - write-back first, then lane read, then readout
