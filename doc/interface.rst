@@ -304,13 +304,13 @@ drained: for each local expert 0 to 3 in turn, every used slot of that expert in
 flags and bitmap are cleared, the buffer is free, and receive asks dispatch to send a release of it.
 
 A release (type 2) from device ``d`` for buffer ``b`` gives dispatch back its right to open a round on ``b`` at ``d``.
+A release for a buffer that is already free at ``d`` changes nothing.
 
 Writes that break the protocol are accepted, discarded, counted in ``RCV_ERRORS`` and raise interrupt bit 0, so
 ``rcv_ready`` never depends on content:
 
 - a data row or flag to a buffer that is complete or draining;
 - a data row or flag from a sender whose flag for that buffer is already set (data after its own flag);
-- a release for a buffer that this device has not used since its last release;
 - type 3.
 
 ``rcv_ready`` falls only for reset, for a disabled receive engine, or when the input skid buffer is full.
