@@ -1,0 +1,6 @@
+SYNTHESIS_EXE ?= gatesyn
+PLACE_ROUTE_EXE ?= /usr/local/bin/laypnr
+OPENROAD_VIEWER ?= openroad
+
+# Synthesis reads its settings from the environment that the Makefile passes.
+SYNTHESIZE = $(SYNTHESIS_EXE) $(CURDIR)/tools/synth.tcl
