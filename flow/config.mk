@@ -1,0 +1,29 @@
+export DESIGN_NAME = dce
+export DESIGN_NICKNAME = dce
+export PLATFORM = asap7
+
+DCE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan
+
+# SYNTHESIS
+export SDC_FILE = $(DCE_ROOT)/constraints/dce.sdc
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# DFFHQx4 has no scan twin. The platform sets this list with '=', so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# FLOORPLAN
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
+export PDN_TCL = $(DCE_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export REMOVE_ABC_BUFFERS = 0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
