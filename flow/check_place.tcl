@@ -68,15 +68,60 @@ foreach net {VDD VSS} {
     verdict supply_$net $grid_ok [expr {$grid_ok ? "connected" : $message}]
 }
 
+# UTILIZATION
+# Cells over the core less the macros and their row halos, as the floorplan sizes it.
+proc box_area {left bottom right top} {
+    expr {max(0, $right - $left) * max(0, $top - $bottom)}
+}
+
+set halo [expr {[ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]}]
+set blocked 0
+set boxes {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set grown [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
+    set blocked [expr {$blocked + [box_area {*}$grown]}]
+    foreach earlier $boxes {
+        lassign $earlier left bottom right top
+        lassign $grown x0 y0 x1 y1
+        set blocked [expr {$blocked - [box_area [expr {max($left, $x0)}] [expr {max($bottom, $y0)}] [expr {min($right, $x1)}] [expr {min($top, $y1)}]]}]
+    }
+    lappend boxes $grown
+}
+set cell_area 0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set free [expr {[$core dx] * [$core dy] - $blocked}]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set utilization [format "utilization %.1f %% outside macros and halos, cells %.0f um2, free %.0f um2" \
+    [expr {100.0 * $cell_area / $free}] [expr {$cell_area / double($dbu * $dbu)}] [expr {$free / double($dbu * $dbu)}]]
+puts $utilization
+set vt_share [format "SLVT %d of %d cells, %.1f %%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+puts $vt_share
+
 # TIMING
 if {$mode eq "func"} {
     set timing $reports/place_timing.rpt
-    report_wns > $timing
+    set channel [open $timing w]
+    puts $channel $utilization
+    puts $channel $vt_share
+    close $channel
+    report_worst_slack -max >> $timing
+    report_wns >> $timing
     report_tns >> $timing
     report_design_area >> $timing
     report_checks -path_delay max -group_path_count 20 -format end >> $timing
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $timing
-    write_def $::env(RESULTS_DIR)/[file rootname $::env(CHECK_DB)].def
 }
 
 puts "CHECKS DONE $mode failed=$failed"

@@ -9,7 +9,8 @@ ASPECT = 2.0                 # height over width
 CORE_MARGIN = 2.16           # a whole number of rows (0.27) and of M4 tracks (0.048)
 HALO = 2.0                   # rows are cut this far round each macro
 CHANNEL_SHARE = 2.0 / 3.0    # of the width left beside the two macro columns
-NORTH_BAND_MINIMUM = 14.0    # shorter rows beside a macro get no tap
+ROW_MINIMUM = 14.0           # shorter rows beside a macro get no tap
+NORTH_BAND_MINIMUM = 5.4     # configuration logic under the APB pins
 EDGE_MARGIN = 3.0            # no pin within this distance of a core corner
 INTERFACE_GAP = 2.0
 
@@ -117,8 +118,8 @@ def choose_outline(cell_area, macro_width, macro_height, rows):
     while True:
         layout = plan(width, macro_width, macro_height, rows)
         fits = (layout["north_band"] >= NORTH_BAND_MINIMUM
-                and layout["strip"] - HALO >= NORTH_BAND_MINIMUM
-                and layout["channel"] - 2 * HALO >= NORTH_BAND_MINIMUM)
+                and layout["strip"] - HALO >= ROW_MINIMUM
+                and layout["channel"] - 2 * HALO >= ROW_MINIMUM)
         if fits and cell_area / layout["free_area"] <= TARGET_UTILIZATION:
             layout["utilization"] = cell_area / layout["free_area"]
             return layout
