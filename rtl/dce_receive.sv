@@ -1,0 +1,225 @@
+// Receive unit: lands remote rows in two ping-pong slot buffers and drains them as expert batches.
+module dce_receive (
+    input  logic         clk,
+    input  logic         reset_ready_n,
+    input  logic         reset_state_n,
+    input  logic         scan_en,
+    input  logic         run,
+    output logic         idle,
+    input  logic [23:0]  slot_base,
+    input  logic [7:0]   active_devices,
+    input  logic [255:0] rcv_data,
+    input  logic [7:0]   rcv_scale,
+    input  logic [31:0]  rcv_header,
+    input  logic         rcv_valid,
+    output logic         rcv_ready,
+    output logic [255:0] exp_data,
+    output logic [7:0]   exp_scale,
+    output logic [15:0]  exp_header,
+    output logic         exp_valid,
+    input  logic         exp_ready,
+    output logic         release_request,
+    output logic         release_buffer,
+    input  logic         release_done,
+    output logic         peer_release_valid,
+    output logic [2:0]   peer_release_device,
+    output logic         peer_release_buffer,
+    output logic         protocol_error
+);
+
+    logic         beat_valid;
+    logic [295:0] beat;
+    logic [255:0] beat_data;
+    logic [7:0]   beat_scale;
+    logic [31:0]  beat_header;
+    logic [1:0]   sram_write;
+    logic [5:0]   write_row;
+    logic         row_write;
+    logic         slot_write;
+    logic         write_buffer;
+    logic [3:0]   write_slot;
+    logic [1:0]   write_beat;
+    logic [6:0]   write_entry;
+    logic [127:0] used;
+    logic [1:0]   complete;
+    logic         oldest_complete;
+    logic         drain_start;
+    logic         drain_start_buffer;
+    logic         drain_end;
+    logic         drain_active;
+    logic         drain_buffer;
+    logic [31:0]  read_match;
+    logic [6:0]   table_entry;
+    logic [31:0]  table_scales;
+    logic [1:0]   read_select;
+    logic [1:0]   read_enable;
+    logic [5:0]   read_row;
+    logic         read_valid;
+    logic [7:0]   read_scale;
+    logic [14:0]  read_header;
+    logic [7:0]   read_buffer;
+    logic         release_busy;
+    logic [1:0]   held_beats;
+    logic [5:0]   sram_address [2];
+    logic [255:0] read_data [2];
+
+    // RECEIVE-IN SKID BUFFER
+    // The write stage never stalls, so the skid buffer drains every cycle.
+    dce_skid_buffer #(
+        .WIDTH (296)
+    ) u_receive_in (
+        .clk           (clk),
+        .reset_ready_n (reset_ready_n),
+        .reset_state_n (reset_state_n),
+        .accept        (run),
+        .in_valid      (rcv_valid),
+        .in_ready      (rcv_ready),
+        .in_data       ({rcv_header, rcv_scale, rcv_data}),
+        .out_valid     (beat_valid),
+        .out_ready     (1'b1),
+        .out_data      (beat)
+    );
+
+    assign beat_data = beat[255:0];
+    assign beat_scale = beat[263:256];
+    assign beat_header = beat[295:264];
+
+    // WRITE STAGE
+    dce_receive_write u_write (
+        .clk                 (clk),
+        .reset_ready_n       (reset_ready_n),
+        .reset_state_n       (reset_state_n),
+        .slot_base           (slot_base),
+        .active_devices      (active_devices),
+        .beat_valid          (beat_valid),
+        .header              (beat_header),
+        .drain_start         (drain_start),
+        .drain_start_buffer  (drain_start_buffer),
+        .drain_end           (drain_end),
+        .drain_buffer        (drain_buffer),
+        .sram_write          (sram_write),
+        .write_row           (write_row),
+        .row_write           (row_write),
+        .slot_write          (slot_write),
+        .write_buffer        (write_buffer),
+        .write_slot          (write_slot),
+        .write_beat          (write_beat),
+        .write_entry         (write_entry),
+        .used                (used),
+        .complete            (complete),
+        .oldest_complete     (oldest_complete),
+        .protocol_error      (protocol_error),
+        .peer_release_valid  (peer_release_valid),
+        .peer_release_device (peer_release_device),
+        .peer_release_buffer (peer_release_buffer)
+    );
+
+    // SCALES AND SLOT TABLE
+    dce_receive_scale_array u_scale_array (
+        .clk          (clk),
+        .write_enable (row_write),
+        .write_buffer (write_buffer),
+        .write_slot   (write_slot),
+        .write_beat   (write_beat),
+        .write_scale  (beat_scale),
+        .read_match   (read_match),
+        .read_scales  (table_scales)
+    );
+
+    dce_receive_slot_table u_slot_table (
+        .clk          (clk),
+        .write_enable (slot_write),
+        .write_buffer (write_buffer),
+        .write_slot   (write_slot),
+        .write_entry  (write_entry),
+        .read_match   (read_match),
+        .read_entry   (table_entry)
+    );
+
+    // DRAIN
+    dce_receive_drain u_drain (
+        .clk                (clk),
+        .reset_ready_n      (reset_ready_n),
+        .reset_state_n      (reset_state_n),
+        .scan_en            (scan_en),
+        .run                (run),
+        .slot_base          (slot_base),
+        .used               (used),
+        .complete           (complete),
+        .oldest_complete    (oldest_complete),
+        .held_beats         (held_beats),
+        .table_entry        (table_entry),
+        .table_scales       (table_scales),
+        .drain_start        (drain_start),
+        .drain_start_buffer (drain_start_buffer),
+        .drain_end          (drain_end),
+        .drain_active       (drain_active),
+        .drain_buffer       (drain_buffer),
+        .read_match         (read_match),
+        .read_select        (read_select),
+        .read_enable        (read_enable),
+        .read_row           (read_row),
+        .read_valid         (read_valid),
+        .read_scale         (read_scale),
+        .read_header        (read_header),
+        .read_buffer        (read_buffer),
+        .release_busy       (release_busy),
+        .release_request    (release_request),
+        .release_buffer     (release_buffer),
+        .release_done       (release_done)
+    );
+
+    // SLOT BUFFERS
+    // Only the draining buffer is read, and writes to it are discarded, so each
+    // macro sees either the write stage or the drain in any cycle.
+    assign sram_address[0] = read_select[0] ? read_row : write_row;
+    assign sram_address[1] = read_select[1] ? read_row : write_row;
+
+    dce_sram_64x256 u_slot_buffer_0 (
+        .clk        (clk),
+        .enable     (sram_write[0] || read_enable[0]),
+        .write      (sram_write[0]),
+        .address    (sram_address[0]),
+        .write_data (beat_data),
+        .read_data  (read_data[0])
+    );
+
+    dce_sram_64x256 u_slot_buffer_1 (
+        .clk        (clk),
+        .enable     (sram_write[1] || read_enable[1]),
+        .write      (sram_write[1]),
+        .address    (sram_address[1]),
+        .write_data (beat_data),
+        .read_data  (read_data[1])
+    );
+
+    // EXPERT-OUT
+    dce_receive_output u_output (
+        .clk           (clk),
+        .reset_ready_n (reset_ready_n),
+        .reset_state_n (reset_state_n),
+        .scan_en       (scan_en),
+        .read_valid    (read_valid),
+        .read_buffer   (read_buffer),
+        .read_data_0   (read_data[0]),
+        .read_data_1   (read_data[1]),
+        .read_scale    (read_scale),
+        .read_header   (read_header),
+        .held_beats    (held_beats),
+        .exp_data      (exp_data),
+        .exp_scale     (exp_scale),
+        .exp_header    (exp_header),
+        .exp_valid     (exp_valid),
+        .exp_ready     (exp_ready)
+    );
+
+    // IDLE
+    always_ff @(posedge clk) begin
+        if (!reset_state_n) begin
+            idle <= 1'b1;
+        end else begin
+            idle <= !run && !(rcv_valid && rcv_ready) && !beat_valid && !drain_active && !read_valid && (held_beats == 2'd0) && !release_busy;
+        end
+    end
+
+endmodule

@@ -1,0 +1,159 @@
+// Protocol check, completion flags and slot bitmaps of the receive write stage.
+module dce_receive_write (
+    input  logic         clk,
+    input  logic         reset_ready_n,
+    input  logic         reset_state_n,
+    input  logic [23:0]  slot_base,
+    input  logic [7:0]   active_devices,
+    input  logic         beat_valid,
+    input  logic [31:0]  header,
+    input  logic         drain_start,
+    input  logic         drain_start_buffer,
+    input  logic         drain_end,
+    input  logic         drain_buffer,
+    output logic [1:0]   sram_write,          // one per slot buffer
+    output logic [5:0]   write_row,
+    output logic         row_write,           // accepted data row
+    output logic         slot_write,          // accepted beat 3
+    output logic         write_buffer,
+    output logic [3:0]   write_slot,          // {sender, slot}
+    output logic [1:0]   write_beat,
+    output logic [6:0]   write_entry,         // {count, token slot}
+    output logic [127:0] used,                // bit 64 buffer + 16 expert + slot
+    output logic [1:0]   complete,            // all flags in, drain not started
+    output logic         oldest_complete,
+    output logic         protocol_error,
+    output logic         peer_release_valid,
+    output logic [2:0]   peer_release_device,
+    output logic         peer_release_buffer
+);
+
+    localparam logic [1:0] TYPE_DATA = 2'd0;
+    localparam logic [1:0] TYPE_FLAG = 2'd1;
+    localparam logic [1:0] TYPE_RELEASE = 2'd2;
+
+    logic [1:0]  beat_type;
+    logic [2:0]  sender;
+    logic        slot;
+    logic        buffer;
+    logic [3:0]  expert_mask;
+    logic [7:0]  flags [2];
+    logic [63:0] used_bits [2];
+    logic        complete_bit [2];
+    logic        draining [2];
+    logic        buffer_busy;
+    logic        flag_seen;
+    logic        write_allowed;
+    logic        data_accept;
+    logic        flag_accept;
+    logic        discard;
+    logic [7:0]  flags_next;
+    logic        completes;
+
+    // HEADER FIELDS
+    assign beat_type = header[1:0];
+    assign sender = header[4:2];
+    assign slot = header[5];
+    assign buffer = header[6];
+    assign write_beat = header[8:7];
+    assign expert_mask = header[12:9];
+    assign write_entry = {header[19:18], header[17:13]};
+
+    assign write_buffer = buffer;
+    assign write_slot = {sender, slot};
+    assign write_row = {slot_base[3 * sender +: 3], slot, write_beat};
+
+    assign used = {used_bits[1], used_bits[0]};
+    assign complete = {complete_bit[1], complete_bit[0]};
+
+    // PROTOCOL CHECK
+    assign buffer_busy = complete[buffer] || draining[buffer];
+    assign flag_seen = flags[buffer][sender];
+    assign write_allowed = !buffer_busy && !flag_seen;
+
+    assign data_accept = beat_valid && (beat_type == TYPE_DATA) && write_allowed;
+    assign flag_accept = beat_valid && (beat_type == TYPE_FLAG) && write_allowed;
+    assign discard = beat_valid && (beat_type != TYPE_RELEASE) && !data_accept && !flag_accept;
+
+    assign row_write = data_accept;
+    assign slot_write = data_accept && (write_beat == 2'd3);
+    assign sram_write[0] = data_accept && !buffer;
+    assign sram_write[1] = data_accept && buffer;
+
+    // COMPLETION
+    assign flags_next = flags[buffer] | (8'd1 << sender);
+    assign completes = flag_accept && ((flags_next & active_devices) == active_devices);
+
+    // FLAGS AND BITMAPS
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+
+        always_ff @(posedge clk) begin
+            if (!reset_state_n) begin
+                flags[b] <= '0;
+                used_bits[b] <= '0;
+            end else if (drain_end && (drain_buffer == b)) begin
+                flags[b] <= '0;
+                used_bits[b] <= '0;
+            end else begin
+                if (flag_accept && (buffer == b)) begin
+                    flags[b] <= flags_next;
+                end
+                if (slot_write && (buffer == b)) begin
+                    for (int e = 0; e < 4; e++) begin
+                        used_bits[b][{2'(e), sender, slot}] <= expert_mask[e];
+                    end
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!reset_state_n) begin
+                complete_bit[b] <= 1'b0;
+                draining[b] <= 1'b0;
+            end else begin
+                if (completes && (buffer == b)) begin
+                    complete_bit[b] <= 1'b1;
+                end else if (drain_start && (drain_start_buffer == b)) begin
+                    complete_bit[b] <= 1'b0;
+                end
+                if (drain_start && (drain_start_buffer == b)) begin
+                    draining[b] <= 1'b1;
+                end else if (drain_end && (drain_buffer == b)) begin
+                    draining[b] <= 1'b0;
+                end
+            end
+        end
+
+    end
+
+    // COMPLETION ORDER
+    always_ff @(posedge clk) begin
+        if (!reset_state_n) begin
+            oldest_complete <= 1'b0;
+        end else if (completes && !complete[!buffer]) begin
+            oldest_complete <= buffer;
+        end
+    end
+
+    // EVENTS
+    always_ff @(posedge clk) begin
+        if (!reset_ready_n) begin
+            protocol_error <= 1'b0;
+            peer_release_valid <= 1'b0;
+        end else begin
+            protocol_error <= discard;
+            peer_release_valid <= beat_valid && (beat_type == TYPE_RELEASE);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_state_n) begin
+            peer_release_device <= '0;
+            peer_release_buffer <= 1'b0;
+        end else if (beat_valid && (beat_type == TYPE_RELEASE)) begin
+            peer_release_device <= sender;
+            peer_release_buffer <= buffer;
+        end
+    end
+
+endmodule
