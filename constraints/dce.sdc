@@ -109,11 +109,9 @@ set_port_budget $apb_outside 2000 {apb_* irq}
 # scan
 # A chain of either clock starts and ends at these ports. The tester budget lies well inside
 # the core period, so the crossing bound still holds for a port timed against the other clock.
-set_input_delay {*}$core_outside -max 400 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_input_delay {*}$apb_outside -max 400 -add_delay [get_ports scan_in*]
-set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-set_output_delay {*}$apb_outside -max 400 -add_delay [get_ports scan_out*]
-set_output_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_out*]
+foreach outside [list $core_outside $apb_outside] {
+    set_input_delay {*}$outside -max 400 -add_delay [get_ports scan_in*]
+    set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_in*]
+    set_output_delay {*}$outside -max 400 -add_delay [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 -add_delay [get_ports scan_out*]
+}
