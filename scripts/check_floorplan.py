@@ -400,6 +400,12 @@ def read_chains(path):
     return chains
 
 
+def describe(endpoint):
+    if endpoint is None:
+        return "nothing"
+    return f"port {endpoint[1]}" if endpoint[0] == "PIN" else f"{endpoint[0]}/{endpoint[1]}"
+
+
 def check_chains(design, masters, chain_path):
     components = design["components"]
     scan_flops = {name for name, part in components.items() if part["master"].startswith("SDFH")}
@@ -461,15 +467,15 @@ def check_chains(design, masters, chain_path):
         for flop in flops:
             found, inversions = source(flop, "SI")
             if found != expected or inversions % 2:
-                problems.append(f"{label}: SI of {flop} comes from {found}, not {expected}")
+                problems.append(f"{label}: SI of {flop} comes from {describe(found)}, not {describe(expected)}")
                 break
             expected = (flop, "QN")
             enable, inversions = source(flop, "SE")
             if enable != ("PIN", "scan_en") or inversions % 2:
-                problems.append(f"{label}: SE of {flop} comes from {enable}")
+                problems.append(f"{label}: SE of {flop} comes from {describe(enable)}")
                 break
             clock, _ = source(flop, "CLK", through_gates=True)
-            domains.add(clock[1] if clock and clock[0] == "PIN" else str(clock))
+            domains.add(clock[1] if clock and clock[0] == "PIN" else describe(clock))
         if domains != {chain["domain"]}:
             problems.append(f"{label} is stated {chain['domain']} and clocked by {sorted(domains)}")
 
@@ -481,7 +487,7 @@ def check_chains(design, masters, chain_path):
             inversions += 1 if master.startswith("INV") else 0
             last = driver.get(pin_net.get((last[0], "A")))
         if last != (flops[-1], "QN") or inversions % 2:
-            problems.append(f"{label}: scan_out[{index}] is driven by {last}, not the QN of {flops[-1]}")
+            problems.append(f"{label}: scan_out[{index}] is driven by {describe(last)}, not {flops[-1]}/QN")
         if SYNCHRONIZER_STAGE.search(flops[-1]):
             problems.append(f"{label} ends on the synchronizer stage {flops[-1]}")
 
