@@ -12,6 +12,7 @@ ASPECT_TOLERANCE = 0.02
 TOP_SIGNAL_LAYER = 7
 CHAIN_COUNT = 16
 CHAIN_SPREAD = 0.10            # of the longest chain
+ENABLE_FANOUT = 128            # scan enable pins on one net
 WEST_LAYERS = {"M4", "M6"}
 
 # West edge, north to south
@@ -503,6 +504,15 @@ def check_chains(design, masters, chain_path):
         problems.append(f"{len(plain)} registers without scan, such as {plain[0]}")
     record("scan chains", not problems, "; ".join(problems[:6]) if problems
            else f"{len(chains)} chains through {len(chained)} flops, each from its scan_in to its scan_out on one clock")
+
+    # An unbuffered enable puts every scan flop on one net, and repair leaves a few dozen.
+    enable_nets = {}
+    for flop in scan_flops:
+        net = pin_net.get((flop, "SE"))
+        enable_nets[net] = enable_nets.get(net, 0) + 1
+    widest = max(enable_nets.values(), default=0)
+    record("scan enable tree", widest <= ENABLE_FANOUT,
+           f"{len(scan_flops)} SE pins on {len(enable_nets)} nets, at most {widest} on one, limit {ENABLE_FANOUT}")
 
     if lengths:
         spread = (max(lengths) - min(lengths)) / max(lengths)
