@@ -1,0 +1,151 @@
+// One combine lane: the gate product of one element added to its accumulator element.
+module dce_combine_lane #(
+    parameter int PASSES = 1,                         // lane passes per accumulator line
+    localparam int STEPS = 2 * PASSES,                // decode steps per return beat
+    localparam int STEP_BITS = $clog2(STEPS)
+) (
+    input  logic                             clk,
+    input  logic                             reset_state_n,
+    input  logic                             scan_en,
+    input  logic [STEPS-1:0][15:0]           element_choice,      // this lane's element at each decode step
+    input  logic [15:0]                      gate,
+    input  logic                             issue,               // an op leaves decode
+    input  logic [STEP_BITS-1:0]             step_next,
+    input  logic [7:0]                       bank_select_next,    // one-hot read bank, zero for a first update
+    input  logic                             read_valid,
+    input  logic                             add_valid,
+    input  logic                             hold_result,         // the write stage holds a first pass
+    input  logic [7:0][PASSES-1:0][31:0]     bank_element,        // this lane's elements of each bank's read data
+    output logic [PASSES-1:0][31:0]          line_element         // this lane's elements of the line to write
+);
+
+    logic [STEP_BITS-1:0] step;       // copy of the decode step, so the element select has its own driver
+    logic [15:0]          element;
+    logic [31:0]          product;
+
+    logic                 product_clk;
+    logic [31:0]          read_product;
+    logic [7:0]           read_bank_select;
+    logic [31:0]          read_operand;
+    logic [31:0]          bank_operand;
+    logic [31:0]          sum;
+
+    // STEP COPY
+    always_ff @(posedge clk) begin
+        if (!reset_state_n) begin
+            step <= '0;
+        end else if (issue) begin
+            step <= step_next;
+        end
+    end
+
+    // PRODUCT
+    assign element = element_choice[step];
+
+    dce_bf16_product u_product (
+        .element (element),
+        .gate    (gate),
+        .product (product)
+    );
+
+    dce_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+        read_product <= product;
+        read_bank_select <= bank_select_next;
+    end
+
+    // ACCUMULATOR OPERAND
+    // A first update has no bank selected, so the operand is +0.
+    always_comb begin
+        bank_operand = 32'h0000_0000;
+        for (int bank = 0; bank < 8; bank++) begin
+            bank_operand = bank_operand | ({32{read_bank_select[bank]}} & bank_element[bank][0]);
+        end
+    end
+
+    generate
+        if (PASSES == 1) begin : g_one_pass
+
+            assign read_operand = bank_operand;
+
+        end else begin : g_two_passes
+
+            logic        read_second_pass;
+            logic        hold_clk;
+            logic [31:0] read_hold;
+            logic [31:0] bank_operand_high;
+
+            always_ff @(posedge product_clk) begin
+                read_second_pass <= step[0];
+            end
+
+            // The bank's read data is gone a cycle later, so the second half is held for the second pass.
+            always_comb begin
+                bank_operand_high = 32'h0000_0000;
+                for (int bank = 0; bank < 8; bank++) begin
+                    bank_operand_high = bank_operand_high | ({32{read_bank_select[bank]}} & bank_element[bank][1]);
+                end
+            end
+
+            dce_clock_gate u_hold_gate (
+                .clk         (clk),
+                .enable      (read_valid && !read_second_pass),
+                .test_enable (scan_en),
+                .gated_clk   (hold_clk)
+            );
+
+            always_ff @(posedge hold_clk) begin
+                read_hold <= bank_operand_high;
+            end
+
+            assign read_operand = read_second_pass ? read_hold : bank_operand;
+
+        end
+    endgenerate
+
+    // ADDER
+    dce_fp32_add u_add (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .align_enable (read_valid),
+        .sum_enable   (add_valid),
+        .addend_a     (read_operand),
+        .addend_b     (read_product),
+        .sum          (sum)
+    );
+
+    // LINE ELEMENTS
+    generate
+        if (PASSES == 1) begin : g_one_result
+
+            assign line_element[0] = sum;
+
+        end else begin : g_two_results
+
+            logic        result_clk;
+            logic [31:0] result_hold;
+
+            dce_clock_gate u_result_gate (
+                .clk         (clk),
+                .enable      (hold_result),
+                .test_enable (scan_en),
+                .gated_clk   (result_clk)
+            );
+
+            always_ff @(posedge result_clk) begin
+                result_hold <= sum;
+            end
+
+            assign line_element[0] = result_hold;
+            assign line_element[1] = sum;
+
+        end
+    endgenerate
+
+endmodule
