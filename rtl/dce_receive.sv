@@ -34,12 +34,13 @@ module dce_receive (
     logic [31:0]  beat_header;
     logic [1:0]   sram_write;
     logic [5:0]   write_row;
-    logic         row_write;
-    logic         slot_write;
-    logic         write_buffer;
-    logic [3:0]   write_slot;
-    logic [1:0]   write_beat;
-    logic [6:0]   write_entry;
+    logic         row_update;
+    logic         slot_update;
+    logic         update_buffer;
+    logic [3:0]   update_slot;
+    logic [1:0]   update_beat;
+    logic [31:0]  update_scale;
+    logic [6:0]   update_entry;
     logic [127:0] used;
     logic [1:0]   complete;
     logic         oldest_complete;
@@ -57,7 +58,7 @@ module dce_receive (
     logic         read_valid;
     logic [7:0]   read_scale;
     logic [14:0]  read_header;
-    logic [7:0]   read_buffer;
+    logic [15:0]  read_buffer;
     logic         release_busy;
     logic [1:0]   held_beats;
     logic [5:0]   sram_address [2];
@@ -93,18 +94,20 @@ module dce_receive (
         .active_devices      (active_devices),
         .beat_valid          (beat_valid),
         .header              (beat_header),
+        .scale               (beat_scale),
         .drain_start         (drain_start),
         .drain_start_buffer  (drain_start_buffer),
         .drain_end           (drain_end),
         .drain_buffer        (drain_buffer),
         .sram_write          (sram_write),
         .write_row           (write_row),
-        .row_write           (row_write),
-        .slot_write          (slot_write),
-        .write_buffer        (write_buffer),
-        .write_slot          (write_slot),
-        .write_beat          (write_beat),
-        .write_entry         (write_entry),
+        .row_update          (row_update),
+        .slot_update         (slot_update),
+        .update_buffer       (update_buffer),
+        .update_slot         (update_slot),
+        .update_beat         (update_beat),
+        .update_scale        (update_scale),
+        .update_entry        (update_entry),
         .used                (used),
         .complete            (complete),
         .oldest_complete     (oldest_complete),
@@ -117,21 +120,23 @@ module dce_receive (
     // SCALES AND SLOT TABLE
     dce_receive_scale_array u_scale_array (
         .clk          (clk),
-        .write_enable (row_write),
-        .write_buffer (write_buffer),
-        .write_slot   (write_slot),
-        .write_beat   (write_beat),
-        .write_scale  (beat_scale),
+        .scan_en      (scan_en),
+        .write_enable (row_update),
+        .write_buffer (update_buffer),
+        .write_slot   (update_slot),
+        .write_beat   (update_beat),
+        .write_scale  (update_scale),
         .read_match   (read_match),
         .read_scales  (table_scales)
     );
 
     dce_receive_slot_table u_slot_table (
         .clk          (clk),
-        .write_enable (slot_write),
-        .write_buffer (write_buffer),
-        .write_slot   (write_slot),
-        .write_entry  (write_entry),
+        .scan_en      (scan_en),
+        .write_enable (slot_update),
+        .write_buffer (update_buffer),
+        .write_slot   (update_slot),
+        .write_entry  (update_entry),
         .read_match   (read_match),
         .read_entry   (table_entry)
     );

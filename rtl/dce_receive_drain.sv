@@ -24,13 +24,15 @@ module dce_receive_drain (
     output logic         read_valid,
     output logic [7:0]   read_scale,
     output logic [14:0]  read_header,
-    output logic [7:0]   read_buffer,         // one copy for each 32 data bits
+    output logic [15:0]  read_buffer,         // one copy for each 16 data bits
     output logic         release_busy,
     output logic         release_request,
     output logic         release_buffer,
     input  logic         release_done
 );
 
+    logic         drain_ready;
+    logic         drain_next [4];             // copies, one for each expert's bitmap
     logic [63:0]  start_used;
     logic [255:0] start_place;
     logic [15:0]  start_last_place;
@@ -45,6 +47,7 @@ module dce_receive_drain (
     logic [3:0]   batch_row;
     logic [1:0]   beat;
     logic         batch_done;
+    logic         match_buffer;               // copy of drain_buffer for the table selects
     logic [15:0]  match;
     logic         last_slot;
     logic [7:0]   sender_match;
@@ -59,11 +62,29 @@ module dce_receive_drain (
     logic         last_drained;
 
     // DRAIN START
-    assign drain_start = run && !drain_active && (complete != 2'b00);
-    assign drain_start_buffer = complete[1] && (!complete[0] || oldest_complete);
-    assign start_used = drain_start_buffer ? used[127:64] : used[63:0];
+    // The buffer to drain next is registered ahead of the start, so that its select
+    // does not lie in front of the prefix sums. A drain lasts at least two cycles,
+    // which covers the one cycle that the choice lags the completion flags.
+    always_ff @(posedge clk) begin
+        if (!reset_state_n) begin
+            drain_ready <= 1'b0;
+            for (int e = 0; e < 4; e++) begin
+                drain_next[e] <= 1'b0;
+            end
+        end else begin
+            drain_ready <= (complete != 2'b00);
+            for (int e = 0; e < 4; e++) begin
+                drain_next[e] <= complete[1] && (!complete[0] || oldest_complete);
+            end
+        end
+    end
+
+    assign drain_start = run && !drain_active && drain_ready;
+    assign drain_start_buffer = drain_next[0];
 
     for (genvar e = 0; e < 4; e++) begin : g_prefix
+        assign start_used[16 * e +: 16] = drain_next[e] ? used[64 + 16 * e +: 16] : used[16 * e +: 16];
+
         dce_receive_prefix u_prefix (
             .used       (start_used[16 * e +: 16]),
             .place      (start_place[64 * e +: 64]),
@@ -91,9 +112,26 @@ module dce_receive_drain (
 
     always_ff @(posedge compaction_clk) begin
         batch_used <= start_used;
-        batch_place <= start_place;
         batch_last_place <= start_last_place;
         batch_nonempty <= start_nonempty;
+    end
+
+    // Places are stored in as many bits as they can need, since slot s has at most
+    // s used slots below it.
+    for (genvar e = 0; e < 4; e++) begin : g_place_expert
+        assign batch_place[64 * e +: 4] = 4'd0;
+
+        for (genvar s = 1; s < 16; s++) begin : g_place
+            localparam int WIDTH = (s >= 8) ? 4 : (s >= 4) ? 3 : (s >= 2) ? 2 : 1;
+
+            logic [WIDTH-1:0] place;
+
+            always_ff @(posedge compaction_clk) begin
+                place <= start_place[64 * e + 4 * s +: WIDTH];
+            end
+
+            assign batch_place[64 * e + 4 * s +: 4] = 4'(place);
+        end
     end
 
     // SLOT SELECT
@@ -102,7 +140,7 @@ module dce_receive_drain (
     end
 
     assign last_slot = (batch_row == batch_last_place[4 * expert[0] +: 4]);
-    assign read_match = {match & {16{drain_buffer}}, match & {16{!drain_buffer}}};
+    assign read_match = {match & {16{match_buffer}}, match & {16{!match_buffer}}};
 
     for (genvar d = 0; d < 8; d++) begin : g_sender
         assign sender_match[d] = match[2 * d] || match[2 * d + 1];
@@ -148,6 +186,7 @@ module dce_receive_drain (
         if (!reset_state_n) begin
             drain_active <= 1'b0;
             drain_buffer <= 1'b0;
+            match_buffer <= 1'b0;
             batch_done <= 1'b0;
             batch_row <= '0;
             beat <= '0;
@@ -157,6 +196,7 @@ module dce_receive_drain (
         end else if (drain_start) begin
             drain_active <= 1'b1;
             drain_buffer <= drain_start_buffer;
+            match_buffer <= drain_start_buffer;
             batch_done <= !(|start_nonempty);
             batch_row <= '0;
             beat <= '0;
@@ -196,7 +236,7 @@ module dce_receive_drain (
     always_ff @(posedge clk) begin
         read_scale <= table_scales[8 * beat +: 8];
         read_header <= {last_slot && (beat == 2'd3), table_entry, beat, sender, expert[0]};
-        read_buffer <= {8{drain_buffer}};
+        read_buffer <= {16{drain_buffer}};
     end
 
     // RELEASE HANDSHAKE

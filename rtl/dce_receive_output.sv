@@ -5,7 +5,7 @@ module dce_receive_output (
     input  logic         reset_state_n,
     input  logic         scan_en,
     input  logic         read_valid,
-    input  logic [7:0]   read_buffer,         // one copy for each 32 data bits
+    input  logic [15:0]  read_buffer,         // one copy for each 16 data bits
     input  logic [255:0] read_data_0,
     input  logic [255:0] read_data_1,
     input  logic [7:0]   read_scale,
@@ -39,7 +39,8 @@ module dce_receive_output (
 
     // ARRIVING BEAT
     for (genvar g = 0; g < 8; g++) begin : g_arriving
-        assign arriving[g] = read_buffer[g] ? read_data_1[32 * g +: 32] : read_data_0[32 * g +: 32];
+        assign arriving[g][15:0] = read_buffer[2 * g] ? read_data_1[32 * g +: 16] : read_data_0[32 * g +: 16];
+        assign arriving[g][31:16] = read_buffer[2 * g + 1] ? read_data_1[32 * g + 16 +: 16] : read_data_0[32 * g + 16 +: 16];
     end
 
     assign arriving[8] = {9'd0, read_header, read_scale};

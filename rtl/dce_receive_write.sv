@@ -7,18 +7,20 @@ module dce_receive_write (
     input  logic [7:0]   active_devices,
     input  logic         beat_valid,
     input  logic [31:0]  header,
+    input  logic [7:0]   scale,
     input  logic         drain_start,
     input  logic         drain_start_buffer,
     input  logic         drain_end,
     input  logic         drain_buffer,
     output logic [1:0]   sram_write,          // one per slot buffer
     output logic [5:0]   write_row,
-    output logic         row_write,           // accepted data row
-    output logic         slot_write,          // accepted beat 3
-    output logic         write_buffer,
-    output logic [3:0]   write_slot,          // {sender, slot}
-    output logic [1:0]   write_beat,
-    output logic [6:0]   write_entry,         // {count, token slot}
+    output logic         row_update,          // accepted data row, one cycle later
+    output logic         slot_update,         // accepted beat 3, one cycle later
+    output logic         update_buffer,
+    output logic [3:0]   update_slot,         // {sender, slot}
+    output logic [1:0]   update_beat,
+    output logic [31:0]  update_scale,        // four copies, one for each 32 rows
+    output logic [6:0]   update_entry,        // {count, token slot}
     output logic [127:0] used,                // bit 64 buffer + 16 expert + slot
     output logic [1:0]   complete,            // all flags in, drain not started
     output logic         oldest_complete,
@@ -36,7 +38,7 @@ module dce_receive_write (
     logic [2:0]  sender;
     logic        slot;
     logic        buffer;
-    logic [3:0]  expert_mask;
+    logic [1:0]  beat;
     logic [7:0]  flags [2];
     logic [63:0] used_bits [2];
     logic        complete_bit [2];
@@ -49,25 +51,18 @@ module dce_receive_write (
     logic        discard;
     logic [7:0]  flags_next;
     logic        completes;
+    logic [3:0]  update_mask;
 
     // HEADER FIELDS
     assign beat_type = header[1:0];
     assign sender = header[4:2];
     assign slot = header[5];
     assign buffer = header[6];
-    assign write_beat = header[8:7];
-    assign expert_mask = header[12:9];
-    assign write_entry = {header[19:18], header[17:13]};
-
-    assign write_buffer = buffer;
-    assign write_slot = {sender, slot};
-    assign write_row = {slot_base[3 * sender +: 3], slot, write_beat};
-
-    assign used = {used_bits[1], used_bits[0]};
-    assign complete = {complete_bit[1], complete_bit[0]};
+    assign beat = header[8:7];
+    assign write_row = {slot_base[3 * sender +: 3], slot, beat};
 
     // PROTOCOL CHECK
-    assign buffer_busy = complete[buffer] || draining[buffer];
+    assign buffer_busy = complete_bit[buffer] || draining[buffer];
     assign flag_seen = flags[buffer][sender];
     assign write_allowed = !buffer_busy && !flag_seen;
 
@@ -75,14 +70,34 @@ module dce_receive_write (
     assign flag_accept = beat_valid && (beat_type == TYPE_FLAG) && write_allowed;
     assign discard = beat_valid && (beat_type != TYPE_RELEASE) && !data_accept && !flag_accept;
 
-    assign row_write = data_accept;
-    assign slot_write = data_accept && (write_beat == 2'd3);
     assign sram_write[0] = data_accept && !buffer;
     assign sram_write[1] = data_accept && buffer;
 
     // COMPLETION
     assign flags_next = flags[buffer] | (8'd1 << sender);
     assign completes = flag_accept && ((flags_next & active_devices) == active_devices);
+
+    // TABLE UPDATE
+    // Scales, slot fields and bitmaps are written one cycle after the row. A drain
+    // reads them at least two cycles after the completing flag, so none is missed.
+    always_ff @(posedge clk) begin
+        if (!reset_state_n) begin
+            row_update <= 1'b0;
+            slot_update <= 1'b0;
+        end else begin
+            row_update <= data_accept;
+            slot_update <= data_accept && (beat == 2'd3);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        update_buffer <= buffer;
+        update_slot <= {sender, slot};
+        update_beat <= beat;
+        update_scale <= {4{scale}};
+        update_entry <= {header[19:18], header[17:13]};
+        update_mask <= header[12:9];
+    end
 
     // FLAGS AND BITMAPS
     for (genvar b = 0; b < 2; b++) begin : g_buffer
@@ -98,9 +113,9 @@ module dce_receive_write (
                 if (flag_accept && (buffer == b)) begin
                     flags[b] <= flags_next;
                 end
-                if (slot_write && (buffer == b)) begin
+                if (slot_update && (update_buffer == b)) begin
                     for (int e = 0; e < 4; e++) begin
-                        used_bits[b][{2'(e), sender, slot}] <= expert_mask[e];
+                        used_bits[b][{2'(e), update_slot}] <= update_mask[e];
                     end
                 end
             end
@@ -126,11 +141,14 @@ module dce_receive_write (
 
     end
 
+    assign used = {used_bits[1], used_bits[0]};
+    assign complete = {complete_bit[1], complete_bit[0]};
+
     // COMPLETION ORDER
     always_ff @(posedge clk) begin
         if (!reset_state_n) begin
             oldest_complete <= 1'b0;
-        end else if (completes && !complete[!buffer]) begin
+        end else if (completes && !complete_bit[!buffer]) begin
             oldest_complete <= buffer;
         end
     end
