@@ -138,8 +138,9 @@ module dce_apb_regs (
         endcase
     end
 
-    // Every access is refused while the registers are still in reset.
-    assign error = !mapped || !reset_state_n || (apb_pwrite && refused);
+    // A read during the reset returns the defaults that the registers hold, and a
+    // write then is refused, since the reset would drop it.
+    assign error = !mapped || (apb_pwrite && (refused || !reset_state_n));
 
     // RESPONSE FLOPS
     always_ff @(posedge pclk) begin
@@ -147,9 +148,7 @@ module dce_apb_regs (
     end
 
     always_ff @(posedge pclk) begin
-        if (!reset_state_n) begin
-            apb_prdata <= 32'h0000_0000;
-        end else if (setup) begin
+        if (setup) begin
             apb_prdata <= error ? 32'h0000_0000 : read_value;
         end
     end
