@@ -383,8 +383,10 @@ Rows leave in the order in which they finished.
 Registers
 ---------
 
-The registers are on ``pclk``. ``apb_pready`` is always 1. An access to an unmapped address reads 0, writes nothing and
-returns ``apb_pslverr``.
+The registers are on ``pclk``. ``apb_pready`` is always 1, so every transfer takes one setup and one access cycle.
+``apb_prdata`` and ``apb_pslverr`` come from flops loaded at the end of the setup phase and stay steady through the
+access phase. An access to an unmapped address reads 0, writes nothing and returns ``apb_pslverr``. A write to a
+read-only register changes nothing and completes without error.
 
 .. list-table::
    :header-rows: 1
@@ -443,10 +445,20 @@ returns ``apb_pslverr``.
 The ``clk`` engines read copies of ``DEVICE``, ``SLOT_BASE`` and the expert map, which are loaded when the engine's
 synchronized enable rises. A write to ``EXPERT_MAP`` is refused with ``apb_pslverr`` while ``CTRL[0]`` is set or
 dispatch is not idle. A write to ``SLOT_BASE`` is refused while ``CTRL[1]`` is set or receive is not idle. A write to
-``DEVICE`` is refused while any enable is set or any engine is not idle. A refused write changes nothing.
+``DEVICE`` is refused while any enable is set or any engine is not idle. A refused write changes nothing. The map
+copies in ``clk`` therefore change only while their engine is stopped and empty.
+
+An engine reads as idle in ``STATUS`` when it is stopped, holds no beat and its synchronized enable is low. ``STATUS``
+reads 0 while the core is in reset. After a write that sets an enable, the engine also counts as not idle for the
+refusal until ``STATUS`` has shown it busy once. An enable that is set and cleared again before ``STATUS`` follows
+still refuses map writes until the engine has stopped.
 
 Events (discarded writes, sequence errors) are counted in ``clk`` and passed to ``pclk`` by a request and acknowledge
 handshake, which adds the counts and sets the sticky status bits. Two events in consecutive cycles are both counted.
+The core counts up to 255 events of each kind between two transfers, and a transfer takes about 40 ``clk`` cycles, so
+an event in every cycle is still counted in full. A new event sets its ``IRQ_STATUS`` bit even when the same write
+clears it. ``IRQ_STATUS[2]`` is set in every ``pclk`` cycle in which the core reset is seen in ``pclk``, so a core
+reset that ends after ``presetn`` at power-on also sets it.
 
 Enables and idle
 ----------------
@@ -465,8 +477,16 @@ Resets
 
 Each domain has a reset synchronizer in which only the first flop is cleared asynchronously, followed by three plain
 flops. Readies and valids take their reset from the third flop and all other state from the fourth, so every flop sees
-the reset at a known edge, and a ready is low before the state behind it is cleared. Each reset is also synchronized
-into the other domain.
+the reset at a known edge, and a ready is low before the state behind it is cleared.
+
+Each reset is also passed into the other domain as a notice that stays asserted until its echo has come back. A reset
+pulse shorter than a period of the other clock is therefore still seen there. The event handshake stays idle until the
+notice has gone round both domains, because a side that resumed earlier could meet a request or acknowledge left from
+before the reset and count an event twice. Events that the core holds when either reset begins, and events during
+that time, are lost. A transfer already under way may still complete.
+
+The APB registers take their defaults at the fourth ``pclk`` edge after ``presetn`` falls and hold them until the
+fourth edge after it rises. A read in that time returns the defaults, and a write is refused with ``apb_pslverr``.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
