@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_DB)
 
-set mode $::env(DCE_MODE)
+set mode $::env(CHECK_MODE)
 set reports $::env(REPORTS_DIR)
 
 # The Makefile fails on any message between these two lines.

@@ -6,7 +6,7 @@ DCE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
 FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan
 
 # SYNTHESIS
-export SDC_FILE = $(DCE_ROOT)/constraints/dce.sdc
+export SDC_FILE = $(DCE_ROOT)/constraints/dce_func.sdc
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
