@@ -59,7 +59,7 @@ module dce_receive (
     logic [7:0]   read_scale;
     logic [14:0]  read_header;
     logic [15:0]  read_buffer;
-    logic         release_busy;
+    logic         drain_busy;
     logic [1:0]   held_beats;
     logic [5:0]   sram_address [2];
     logic [255:0] read_data [2];
@@ -147,7 +147,6 @@ module dce_receive (
         .reset_ready_n      (reset_ready_n),
         .reset_state_n      (reset_state_n),
         .scan_en            (scan_en),
-        .run                (run),
         .slot_base          (slot_base),
         .used               (used),
         .complete           (complete),
@@ -168,7 +167,7 @@ module dce_receive (
         .read_scale         (read_scale),
         .read_header        (read_header),
         .read_buffer        (read_buffer),
-        .release_busy       (release_busy),
+        .drain_busy         (drain_busy),
         .release_request    (release_request),
         .release_buffer     (release_buffer),
         .release_done       (release_done)
@@ -223,7 +222,7 @@ module dce_receive (
         if (!reset_state_n) begin
             idle <= 1'b1;
         end else begin
-            idle <= !run && !(rcv_valid && rcv_ready) && !beat_valid && !drain_active && !read_valid && (held_beats == 2'd0) && !release_busy;
+            idle <= !run && !(rcv_valid && rcv_ready) && !beat_valid && (complete == 2'b00) && !drain_busy && !read_valid && (held_beats == 2'd0);
         end
     end
 

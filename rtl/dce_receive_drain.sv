@@ -4,7 +4,6 @@ module dce_receive_drain (
     input  logic         reset_ready_n,
     input  logic         reset_state_n,
     input  logic         scan_en,
-    input  logic         run,
     input  logic [23:0]  slot_base,
     input  logic [127:0] used,                // bit 64 buffer + 16 expert + slot
     input  logic [1:0]   complete,
@@ -25,7 +24,7 @@ module dce_receive_drain (
     output logic [7:0]   read_scale,
     output logic [14:0]  read_header,
     output logic [15:0]  read_buffer,         // one copy for each 16 data bits
-    output logic         release_busy,
+    output logic         drain_busy,          // a drain is running, waiting or being released
     output logic         release_request,
     output logic         release_buffer,
     input  logic         release_done
@@ -63,8 +62,10 @@ module dce_receive_drain (
 
     // DRAIN START
     // The buffer to drain next is registered ahead of the start, so that its select
-    // does not lie in front of the prefix sums. A drain lasts at least two cycles,
-    // which covers the one cycle that the choice lags the completion flags.
+    // does not lie in front of the prefix sums. Every drain holds drain_active for a
+    // full cycle, which covers the one cycle that the choice lags the completion flags.
+    // A complete buffer is drained whether or not run is high, since its rows were
+    // accepted before the engine stopped.
     always_ff @(posedge clk) begin
         if (!reset_state_n) begin
             drain_ready <= 1'b0;
@@ -79,7 +80,7 @@ module dce_receive_drain (
         end
     end
 
-    assign drain_start = run && !drain_active && drain_ready;
+    assign drain_start = !drain_active && drain_ready;
     assign drain_start_buffer = drain_next[0];
 
     for (genvar e = 0; e < 4; e++) begin : g_prefix
@@ -277,6 +278,6 @@ module dce_receive_drain (
         end
     end
 
-    assign release_busy = release_request || (release_pending != 2'b00);
+    assign drain_busy = drain_active || drain_ready || release_request || (release_pending != 2'b00);
 
 endmodule
