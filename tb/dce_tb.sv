@@ -146,6 +146,7 @@ module dce_tb;
     bit          accept_forbidden;
     int          edges_since_fall;
     bit          token_presenting;
+    int          source_expected_beat;
     bit          token_real;
     bit          receive_presenting;
     bit          receive_real;
@@ -168,6 +169,12 @@ module dce_tb;
     int          chunk_messages;
     int          dispatch_error_base;
     int          receive_error_base;
+    int          dispatch_irq_base;
+    int          receive_irq_base;
+    int          checked_dispatch;
+    int          checked_releases;
+    int          checked_expert;
+    int          checked_combine;
 
     int          latency;
     int          latency_low;
@@ -226,7 +233,7 @@ module dce_tb;
     // CHECKS
     function automatic void fail(string message);
         failures++;
-        $display("ERROR at %0t ns, cycle %0d: %s", $time, cycle, message);
+        $display("ERROR in cycle %0d: %s", cycle, message);
         if (failures >= 20) begin
             $display("BENCH FAIL");
             $error("too many mismatches");
@@ -282,6 +289,11 @@ module dce_tb;
     always @(posedge clk) begin
         logic [575:0] beat;
         if (tok_valid && tok_ready) begin
+            if (tok_route[27]) begin
+                source_expected_beat = 0;
+            end else begin
+                source_expected_beat = (int'(tok_route[26:25]) == source_expected_beat) ? (source_expected_beat + 1) % 4 : 0;
+            end
             if (accept_forbidden) begin
                 fail("token-in accepted a beat while dispatch should be stopped");
             end else if (reset_window) begin
@@ -297,8 +309,10 @@ module dce_tb;
             token_presenting = 1'b0;
         end
         if (!token_presenting) begin
+            // Beats held up around a reset keep to the chunk sequence, so they raise no error event.
             if (hold_valids_high) begin
-                tok_route <= {random_token.next(), random_token.next()};
+                tok_route <= {random_token.next(), 4'd0, source_expected_beat == 0, 2'(source_expected_beat),
+                              25'(random_token.next())};
                 tok_data <= {random_token.bits256(), random_token.bits256()};
                 token_presenting = 1'b1;
                 token_real = 1'b0;
@@ -352,7 +366,7 @@ module dce_tb;
         end
         if (!receive_presenting) begin
             if (hold_valids_high) begin
-                rcv_header <= random_receive.next();
+                rcv_header <= {30'(random_receive.next()), 2'd2};
                 rcv_scale <= 8'(random_receive.next());
                 rcv_data <= random_receive.bits256();
                 receive_presenting = 1'b1;
@@ -456,6 +470,7 @@ module dce_tb;
                 fail($sformatf("release message: expected %h, seen %h", expected[311:264], seen[311:264]));
             end
             releases_seen[dsp_header[41]]++;
+            checked_releases++;
             receive_model.free(int'(dsp_header[41]));
             deliver(seen);
             return;
@@ -465,6 +480,7 @@ module dce_tb;
             return;
         end
         entry = dispatch_model.expected.pop_front();
+        checked_dispatch++;
         compared = seen;
         expected = entry.message;
         if (dsp_header[1:0] == 2'd1 || expected[265:264] == 2'd1) begin
@@ -593,6 +609,7 @@ module dce_tb;
                 fail($sformatf("expert-out sent an unexpected row %h", exp_header));
             end else begin
                 expected = receive_model.expected.pop_front();
+                checked_expert++;
                 if ({exp_header, exp_scale, exp_data} !== expected) begin
                     fail($sformatf("expert-out: expected %h %h %h, seen %h %h %h", expected[279:264],
                                    expected[263:256], expected[255:0], exp_header, exp_scale, exp_data));
@@ -617,6 +634,7 @@ module dce_tb;
                 fail($sformatf("combine-out sent an unexpected beat %h", cmb_header));
             end else begin
                 expected = combine_model.expected.pop_front();
+                checked_combine++;
                 if ({cmb_header, cmb_data} !== expected) begin
                     fail($sformatf("combine-out: expected %h %h, seen %h %h", expected[271:256], expected[255:0],
                                    cmb_header, cmb_data));
@@ -639,10 +657,12 @@ module dce_tb;
             edges_since_fall++;
             if (edges_since_fall >= 4) begin
                 if (tok_ready || rcv_ready || ret_ready) begin
-                    fail($sformatf("a ready is high %0d edges into the core reset", edges_since_fall));
+                    fail($sformatf("ready high %0d edges into the core reset: token %b, receive %b, return %b",
+                                   edges_since_fall, tok_ready, rcv_ready, ret_ready));
                 end
                 if (dsp_valid || exp_valid || cmb_valid) begin
-                    fail($sformatf("a valid is high %0d edges into the core reset", edges_since_fall));
+                    fail($sformatf("valid high %0d edges into the core reset: dispatch %b, expert %b, combine %b",
+                                   edges_since_fall, dsp_valid, exp_valid, cmb_valid));
                 end
             end
         end
@@ -919,11 +939,12 @@ module dce_tb;
         check_register(DSP_ERRORS, dispatch_errors > 32'hFFFF ? 32'hFFFF : 32'(dispatch_errors), 32'hFFFF);
         check_register(RCV_ERRORS, receive_errors > 32'hFFFF ? 32'hFFFF : 32'(receive_errors), 32'hFFFF);
         read_register(IRQ_STATUS, value);
-        if (value[0] !== (receive_errors != 0)) begin
-            fail($sformatf("IRQ_STATUS %h with %0d receive errors", value, receive_errors));
+        if (value[0] !== (receive_model.errors > receive_irq_base)) begin
+            fail($sformatf("IRQ_STATUS %h with %0d new receive errors", value, receive_model.errors - receive_irq_base));
         end
-        if (value[1] !== (dispatch_errors != 0)) begin
-            fail($sformatf("IRQ_STATUS %h with %0d dispatch errors", value, dispatch_errors));
+        if (value[1] !== (dispatch_model.errors > dispatch_irq_base)) begin
+            fail($sformatf("IRQ_STATUS %h with %0d new dispatch errors", value,
+                           dispatch_model.errors - dispatch_irq_base));
         end
     endtask
 
@@ -941,6 +962,7 @@ module dce_tb;
         token_real = 1'b0;
         receive_real = 1'b0;
         return_real = 1'b0;
+        source_expected_beat = 0;
         dispatch_in_chunk = 1'b0;
         release_check_relaxed = 1'b0;
         releases_seen[0] = 0;
@@ -954,9 +976,9 @@ module dce_tb;
         logic [31:0] value;
         @(posedge clk);
         hold_valids_high = 1'b1;
+        #(phase * period_ns);
         reset_window = 1'b1;
         edges_since_fall = 0;
-        #(phase * period_ns);
         rst_n = 1'b0;
         wait_clk(hold_cycles);
         @(negedge clk);
@@ -1397,6 +1419,8 @@ module dce_tb;
         presetn = 1'b1;
         dispatch_error_base = dispatch_model.errors;
         receive_error_base = receive_model.errors;
+        dispatch_irq_base = dispatch_model.errors;
+        receive_irq_base = receive_model.errors;
         check_register(DEVICE, 32'h0000_FF00);
         check_register(CTRL, 32'd0);
         check_register(SLOT_BASE, 32'h00FA_C688);
@@ -1514,11 +1538,13 @@ module dce_tb;
             fail("irq is low with error status enabled");
         end
         write_register(IRQ_STATUS, 32'h1);
+        receive_irq_base = receive_model.errors;
         check_register(IRQ_STATUS, 32'h2, 32'h3);
         if (!irq) begin
             fail("irq fell with a dispatch error still pending");
         end
         write_register(IRQ_STATUS, 32'h2);
+        dispatch_irq_base = dispatch_model.errors;
         check_register(IRQ_STATUS, 32'h0, 32'h3);
         repeat (2) begin
             @(posedge pclk);
@@ -1587,6 +1613,7 @@ module dce_tb;
         accept_forbidden = 1'b0;
         edges_since_fall = 0;
         token_presenting = 1'b0;
+        source_expected_beat = 0;
         token_real = 1'b0;
         receive_presenting = 1'b0;
         receive_real = 1'b0;
@@ -1610,6 +1637,12 @@ module dce_tb;
         chunk_messages = 0;
         dispatch_error_base = 0;
         receive_error_base = 0;
+        dispatch_irq_base = 0;
+        receive_irq_base = 0;
+        checked_dispatch = 0;
+        checked_releases = 0;
+        checked_expert = 0;
+        checked_combine = 0;
         latency = -1;
         latency_low = 0;
         latency_high = 0;
@@ -1654,7 +1687,10 @@ module dce_tb;
         if (latency >= 0 && latency_low != latency_high) begin
             fail($sformatf("dispatch latency varied from %0d to %0d cycles", latency_low, latency_high));
         end
-        $display("test %s: %0d cycles, %0d mismatches", test_name, cycle, failures);
+        $display("test %s: %0d cycles, checked %0d dispatch messages, %0d releases, %0d expert rows, %0d combine beats",
+                 test_name, cycle, checked_dispatch, checked_releases, checked_expert, checked_combine);
+        $display("%0d dispatch errors and %0d receive errors in the model, %0d mismatches", dispatch_model.errors,
+                 receive_model.errors, failures);
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin
