@@ -47,7 +47,6 @@ module dce_receive (
     logic         drain_start;
     logic         drain_start_buffer;
     logic         drain_end;
-    logic         drain_active;
     logic         drain_buffer;
     logic [31:0]  read_match;
     logic [6:0]   table_entry;
@@ -157,7 +156,6 @@ module dce_receive (
         .drain_start        (drain_start),
         .drain_start_buffer (drain_start_buffer),
         .drain_end          (drain_end),
-        .drain_active       (drain_active),
         .drain_buffer       (drain_buffer),
         .read_match         (read_match),
         .read_select        (read_select),

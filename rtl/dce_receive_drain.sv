@@ -14,7 +14,6 @@ module dce_receive_drain (
     output logic         drain_start,
     output logic         drain_start_buffer,
     output logic         drain_end,
-    output logic         drain_active,
     output logic         drain_buffer,
     output logic [31:0]  read_match,          // one-hot {buffer, sender, slot}
     output logic [1:0]   read_select,
@@ -30,6 +29,7 @@ module dce_receive_drain (
     input  logic         release_done
 );
 
+    logic         drain_active;
     logic         drain_ready;
     logic         drain_next [4];             // copies, one for each expert's bitmap
     logic [63:0]  start_used;

@@ -18,12 +18,13 @@ module dce_receive_output (
     input  logic         exp_ready
 );
 
-    localparam int GROUPS = 9;                // eight data groups and one for scale and header
+    localparam int WIDTH = 279;               // data, scale and header bits 14:0
+    localparam int GROUPS = 9;                // 32 bits each, the last one 23
 
-    logic [31:0] arriving [GROUPS];
-    logic [31:0] queue_0 [GROUPS];
-    logic [31:0] queue_1 [GROUPS];
-    logic [31:0] held [GROUPS];
+    logic [WIDTH-1:0] arriving;
+    logic [WIDTH-1:0] queue_0;
+    logic [WIDTH-1:0] queue_1;
+    logic [WIDTH-1:0] held;
     logic        queue_clk [2];
     logic        held_clk;
     logic        write_pointer;
@@ -38,12 +39,11 @@ module dce_receive_output (
     logic        held_load;
 
     // ARRIVING BEAT
-    for (genvar g = 0; g < 8; g++) begin : g_arriving
-        assign arriving[g][15:0] = read_buffer[2 * g] ? read_data_1[32 * g +: 16] : read_data_0[32 * g +: 16];
-        assign arriving[g][31:16] = read_buffer[2 * g + 1] ? read_data_1[32 * g + 16 +: 16] : read_data_0[32 * g + 16 +: 16];
+    for (genvar h = 0; h < 16; h++) begin : g_arriving
+        assign arriving[16 * h +: 16] = read_buffer[h] ? read_data_1[16 * h +: 16] : read_data_0[16 * h +: 16];
     end
 
-    assign arriving[8] = {9'd0, read_header, read_scale};
+    assign arriving[278:256] = {read_header, read_scale};
 
     // HANDSHAKE DECISIONS
     assign output_free = !exp_valid || exp_ready;
@@ -79,15 +79,11 @@ module dce_receive_output (
     );
 
     always_ff @(posedge queue_clk[0]) begin
-        for (int g = 0; g < GROUPS; g++) begin
-            queue_0[g] <= arriving[g];
-        end
+        queue_0 <= arriving;
     end
 
     always_ff @(posedge queue_clk[1]) begin
-        for (int g = 0; g < GROUPS; g++) begin
-            queue_1[g] <= arriving[g];
-        end
+        queue_1 <= arriving;
     end
 
     // OUTPUT REGISTER
@@ -98,24 +94,24 @@ module dce_receive_output (
         .gated_clk   (held_clk)
     );
 
-    always_ff @(posedge held_clk) begin
-        for (int g = 0; g < GROUPS; g++) begin
+    for (genvar g = 0; g < GROUPS; g++) begin : g_held
+        localparam int LOW = 32 * g;
+        localparam int BITS = (g == GROUPS - 1) ? WIDTH - LOW : 32;
+
+        always_ff @(posedge held_clk) begin
             if (!queue_nonempty[g]) begin
-                held[g] <= arriving[g];
+                held[LOW +: BITS] <= arriving[LOW +: BITS];
             end else if (read_pointer[g]) begin
-                held[g] <= queue_1[g];
+                held[LOW +: BITS] <= queue_1[LOW +: BITS];
             end else begin
-                held[g] <= queue_0[g];
+                held[LOW +: BITS] <= queue_0[LOW +: BITS];
             end
         end
     end
 
-    for (genvar g = 0; g < 8; g++) begin : g_data
-        assign exp_data[32 * g +: 32] = held[g];
-    end
-
-    assign exp_scale = held[8][7:0];
-    assign exp_header = {1'b0, held[8][22:8]};
+    assign exp_data = held[255:0];
+    assign exp_scale = held[263:256];
+    assign exp_header = {1'b0, held[278:264]};
 
     // QUEUE STATE
     always_ff @(posedge clk) begin
