@@ -36,8 +36,10 @@ module dce_skid_buffer #(
     end
 
     // STORAGE
+    // The free entry is written whenever ready is high, valid or not, so the
+    // input valid does not fan out to every data flop.
     always_ff @(posedge clk) begin
-        if (push) begin
+        if (in_ready) begin
             entry[write_pointer] <= in_data;
         end
     end
