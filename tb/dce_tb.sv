@@ -1256,23 +1256,52 @@ module dce_tb;
         queue_peer_chunk(3'd3, 1'b0, 1'b0, 4'b1001);
         wait_receive_queue_empty();
         wait_clk(60);
+
+        // both buffers finish their drains while dispatch-out is held, so two releases wait at once
+        dsp_ready_percent = 0;
         exp_ready_percent = 60;
         for (int sender = 0; sender < 4; sender++) begin
             queue_flag(3'(sender), 1'b0);
         end
         queue_type3();
+        while (receive_model.expected.size() > 0 || receive_queue.size() > 0) begin
+            @(posedge clk);
+        end
+        wait_clk(30);
+        dsp_ready_percent = 100;
+        wait_quiet();
+        check_error_counts();
+
+        // Senders 0 and 1 share a region, so the later rows overwrite the earlier ones. Their scales are equal,
+        // because the specification does not say whether the scale array follows the region.
+        write_register(CTRL, 32'h5);
+        wait_register(STATUS, 32'h2, 32'h2, 50);
+        write_register(SLOT_BASE, 32'h00FA_C680);
+        receive_model.slot_base = 24'hFAC680;
+        write_register(CTRL, 32'h7);
+        wait_clk(12);
+        queue_peer_chunk(3'd0, 1'b0, 1'b1, 4'b0011, 8'h40);
+        queue_peer_chunk(3'd1, 1'b0, 1'b1, 4'b0110, 8'h40);
+        queue_peer_chunk(3'd1, 1'b1, 1'b1, 4'b1000, 8'h44);
+        queue_peer_chunk(3'd0, 1'b1, 1'b1, 4'b1100, 8'h44);
+        for (int sender = 0; sender < 4; sender++) begin
+            queue_flag(3'(sender), 1'b1);
+        end
         wait_quiet();
         check_error_counts();
     endtask
 
-    function automatic void queue_peer_chunk(logic [2:0] sender, logic slot, logic buffer, logic [3:0] mask);
+    function automatic void queue_peer_chunk(logic [2:0] sender, logic slot, logic buffer, logic [3:0] mask,
+                                             int scale_base = -1);
         logic [4:0] token;
         logic [1:0] count_field;
+        logic [7:0] scale;
         token = 5'(random_peer.below(32));
         count_field = 2'(random_peer.below(4));
         for (int beat = 0; beat < 4; beat++) begin
+            scale = (scale_base < 0) ? 8'(random_peer.next()) : 8'(scale_base + beat);
             receive_queue.push_back({receive_header(2'd0, sender, slot, buffer, 2'(beat), mask, token, count_field),
-                                     8'(random_peer.next()), random_peer.bits256()});
+                                     scale, random_peer.bits256()});
         end
     endfunction
 
@@ -1349,6 +1378,12 @@ module dce_tb;
             queue_shuffled_rows(4);
         end
         queue_workload_batch();
+        wait_clk(800);
+
+        // every engine disabled and enabled again in mid-traffic
+        write_register(CTRL, 32'h0);
+        wait_register(STATUS, 32'h7, 32'h7, 200);
+        write_register(CTRL, 32'h7);
         wait_quiet();
         check_error_counts();
     endtask
@@ -1556,6 +1591,7 @@ module dce_tb;
         // counters saturate
         for (int i = 0; i < 65540; i++) begin
             queue_type3();
+            token_queue.push_back({token_route(20'd0, 5'd0, 2'd1, 1'b0), 512'd0});
         end
         wait_quiet();
         check_error_counts();
@@ -1654,7 +1690,9 @@ module dce_tb;
 
         check_against_python();
 
-        // power-on reset, APB domain released first
+        // power-on reset, APB domain released first; outputs are judged only once the reset has acted
+        reset_window = 1'b1;
+        edges_since_fall = -8;
         repeat (6) begin
             @(posedge pclk);
         end
@@ -1665,6 +1703,7 @@ module dce_tb;
         end
         #0.31;
         rst_n = 1'b1;
+        reset_window = 1'b0;
         wait_clk(20);
         write_register(IRQ_STATUS, 32'h7);
 
