@@ -26,12 +26,17 @@ module dce_combine #(
     // RETURN-IN
     logic [HEADER_BITS+255:0] beat;
     logic                     beat_valid;
-    logic                     beat_taken;
-    logic [255:0]             beat_data;
-    logic [15:0]              beat_gate;
-    logic [4:0]               beat_token;
-    logic [2:0]               beat_index;
-    logic [1:0]               beat_count;          // contributions of the row minus one
+    logic [15:0][31:0]        beat_product;
+
+    // CAPTURE
+    logic                     capture_load;
+    logic                     capture_clk;
+    logic                     capture_valid;
+    logic [15:0][31:0]        capture_product;
+    logic [4:0]               capture_token;
+    logic [2:0]               capture_index;
+    logic [1:0]               capture_count;       // contributions of the row minus one
+    logic                     capture_taken;
 
     // DECODE
     logic [STEP_BITS-1:0] step;
@@ -111,15 +116,48 @@ module dce_combine #(
         .in_ready      (ret_ready),
         .in_data       ({ret_header[HEADER_BITS-1:0], ret_data}),
         .out_valid     (beat_valid),
-        .out_ready     (beat_taken),
+        .out_ready     (capture_load),
         .out_data      (beat)
     );
 
-    assign beat_data = beat[255:0];
-    assign beat_gate = beat[271:256];
-    assign beat_token = beat[276:272];
-    assign beat_index = beat[279:277];
-    assign beat_count = beat[281:280];
+    // GATE PRODUCTS
+    generate
+        for (genvar element = 0; element < 16; element++) begin : g_product
+            dce_bf16_product u_product (
+                .element (beat[16*element +: 16]),
+                .gate    (beat[271:256]),
+                .product (beat_product[element])
+            );
+        end
+    endgenerate
+
+    // CAPTURE STAGE
+    // The beat's products are registered here, so decode works from flops alone.
+    assign capture_load = beat_valid && (!capture_valid || capture_taken);
+
+    dce_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture_load),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        capture_product <= beat_product;
+        capture_token <= beat[276:272];
+        capture_index <= beat[279:277];
+        capture_count <= beat[281:280];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_state_n) begin
+            capture_valid <= 1'b0;
+        end else if (capture_load) begin
+            capture_valid <= 1'b1;
+        end else if (capture_taken) begin
+            capture_valid <= 1'b0;
+        end
+    end
 
     // DECODE STEP
     // A beat takes one step for each lane pass of each of its two lines.
@@ -137,30 +175,30 @@ module dce_combine #(
     end
 
     // LINE AND BANK
-    assign decode_line = {beat_index, step[STEP_BITS-1]};
-    assign decode_bank = decode_line[2:0] + beat_token[2:0];
-    assign decode_address = {beat_token, decode_line[3]};
-    assign decode_first_update = !line_valid[beat_token][decode_line];
+    assign decode_line = {capture_index, step[STEP_BITS-1]};
+    assign decode_bank = decode_line[2:0] + capture_token[2:0];
+    assign decode_address = {capture_token, decode_line[3]};
+    assign decode_first_update = !line_valid[capture_token][decode_line];
 
     // HAZARD CHECK
     // A line stays in flight from its read issue to its bank write, so a second update waits here.
-    assign decode_in_flight = (read_valid && (read_token == beat_token) && (read_line == decode_line))
-                           || (add_valid && (add_token == beat_token) && (add_line == decode_line))
-                           || (write_valid && (write_token == beat_token) && (write_line == decode_line));
+    assign decode_in_flight = (read_valid && (read_token == capture_token) && (read_line == decode_line))
+                           || (add_valid && (add_token == capture_token) && (add_line == decode_line))
+                           || (write_valid && (write_token == capture_token) && (write_line == decode_line));
 
     // The write-back owns its bank at a fixed cycle, so a read of the same bank waits one cycle.
     assign decode_write_conflict = !decode_first_update && write_bank_select[decode_bank];
 
-    assign decode_blocked = step_first_pass && (decode_in_flight || leaving[beat_token] || decode_write_conflict);
-    assign decode_issue = beat_valid && !decode_blocked;
+    assign decode_blocked = step_first_pass && (decode_in_flight || leaving[capture_token] || decode_write_conflict);
+    assign decode_issue = capture_valid && !decode_blocked;
     assign lane_read = decode_issue && step_first_pass && !decode_first_update;
-    assign beat_taken = decode_issue && step_last;
+    assign capture_taken = decode_issue && step_last;
     assign decode_bank_select = decode_first_update ? 8'h00 : (8'h01 << decode_bank);
 
     // ROW TRACKING
     // The count of contributions comes from the row's first beat, and a full row blocks its token until it has left.
-    assign token_beats_done = beats_done[beat_token];
-    assign token_row_count = (token_beats_done == 5'd0) ? beat_count : row_count[beat_token];
+    assign token_beats_done = beats_done[capture_token];
+    assign token_row_count = (token_beats_done == 5'd0) ? capture_count : row_count[capture_token];
     assign row_complete = (token_beats_done == {token_row_count, 3'b111});
 
     always_ff @(posedge clk) begin
@@ -168,21 +206,21 @@ module dce_combine #(
             beats_done <= '0;
             leaving <= '0;
         end else begin
-            if (beat_taken) begin
-                beats_done[beat_token] <= row_complete ? 5'd0 : token_beats_done + 5'd1;
+            if (capture_taken) begin
+                beats_done[capture_token] <= row_complete ? 5'd0 : token_beats_done + 5'd1;
             end
             if (readout_row_done) begin
                 leaving[readout_row_done_token] <= 1'b0;
             end
-            if (beat_taken && row_complete) begin
-                leaving[beat_token] <= 1'b1;
+            if (capture_taken && row_complete) begin
+                leaving[capture_token] <= 1'b1;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (beat_taken) begin
-            row_count[beat_token] <= token_row_count;
+        if (capture_taken) begin
+            row_count[capture_token] <= token_row_count;
         end
     end
 
@@ -195,7 +233,7 @@ module dce_combine #(
                 line_valid[readout_start_token] <= 16'h0000;
             end
             if (decode_issue && step_first_pass) begin
-                line_valid[beat_token][decode_line] <= 1'b1;
+                line_valid[capture_token][decode_line] <= 1'b1;
             end
         end
     end
@@ -217,11 +255,11 @@ module dce_combine #(
 
     // PIPELINE LINE TAGS
     always_ff @(posedge clk) begin
-        read_token <= beat_token;
+        read_token <= capture_token;
         read_line <= decode_line;
         read_bank <= decode_bank;
         read_last_pass <= step_last_pass;
-        read_row_last <= beat_taken && row_complete;
+        read_row_last <= capture_taken && row_complete;
         add_token <= read_token;
         add_line <= read_line;
         add_bank <= read_bank;
@@ -238,11 +276,11 @@ module dce_combine #(
     generate
         for (genvar lane = 0; lane < COMBINE_LANES; lane++) begin : g_lane
 
-            logic [STEPS-1:0][15:0]        element_choice;
+            logic [STEPS-1:0][31:0]        product_choice;
             logic [7:0][PASSES-1:0][31:0]  bank_element;
 
             for (genvar choice = 0; choice < STEPS; choice++) begin : g_choice
-                assign element_choice[choice] = beat_data[16*(choice*COMBINE_LANES+lane) +: 16];
+                assign product_choice[choice] = capture_product[choice*COMBINE_LANES+lane];
             end
 
             for (genvar bank = 0; bank < 8; bank++) begin : g_bank
@@ -261,8 +299,7 @@ module dce_combine #(
                 .clk              (clk),
                 .reset_state_n    (reset_state_n),
                 .scan_en          (scan_en),
-                .element_choice   (element_choice),
-                .gate             (beat_gate),
+                .product_choice   (product_choice),
                 .issue            (decode_issue),
                 .step_next        (step_next),
                 .bank_select_next (decode_bank_select),
@@ -396,7 +433,7 @@ module dce_combine #(
         if (!reset_state_n) begin
             idle <= 1'b1;
         end else begin
-            idle <= !run && !ret_ready && !beat_valid && !read_valid && !add_valid && !write_valid && readout_empty;
+            idle <= !run && !ret_ready && !beat_valid && !capture_valid && !read_valid && !add_valid && !write_valid && readout_empty;
         end
     end
 

@@ -1,4 +1,4 @@
-// One combine lane: the gate product of one element added to its accumulator element.
+// One combine lane: a gate product added to its accumulator element.
 module dce_combine_lane #(
     parameter int PASSES = 1,                         // lane passes per accumulator line
     localparam int STEPS = 2 * PASSES,                // decode steps per return beat
@@ -7,8 +7,7 @@ module dce_combine_lane #(
     input  logic                             clk,
     input  logic                             reset_state_n,
     input  logic                             scan_en,
-    input  logic [STEPS-1:0][15:0]           element_choice,      // this lane's element at each decode step
-    input  logic [15:0]                      gate,
+    input  logic [STEPS-1:0][31:0]           product_choice,      // this lane's product at each decode step
     input  logic                             issue,               // an op leaves decode
     input  logic [STEP_BITS-1:0]             step_next,
     input  logic [7:0]                       bank_select_next,    // one-hot read bank, zero for a first update
@@ -19,9 +18,7 @@ module dce_combine_lane #(
     output logic [PASSES-1:0][31:0]          line_element         // this lane's elements of the line to write
 );
 
-    logic [STEP_BITS-1:0] step;       // copy of the decode step, so the element select has its own driver
-    logic [15:0]          element;
-    logic [31:0]          product;
+    logic [STEP_BITS-1:0] step;       // copy of the decode step, so the product select has its own driver
 
     logic                 product_clk;
     logic [31:0]          read_product;
@@ -39,15 +36,6 @@ module dce_combine_lane #(
         end
     end
 
-    // PRODUCT
-    assign element = element_choice[step];
-
-    dce_bf16_product u_product (
-        .element (element),
-        .gate    (gate),
-        .product (product)
-    );
-
     dce_clock_gate u_product_gate (
         .clk         (clk),
         .enable      (issue),
@@ -56,7 +44,7 @@ module dce_combine_lane #(
     );
 
     always_ff @(posedge product_clk) begin
-        read_product <= product;
+        read_product <= product_choice[step];
         read_bank_select <= bank_select_next;
     end
 

@@ -47,16 +47,21 @@ module dce_combine_readout (
     logic [7:0][31:0] line_element;
     logic [127:0]    rounded_line;
 
-    // OUTPUT QUEUE
-    logic [1:0][1:0][127:0] entry_data;
-    logic [1:0][7:0]        entry_header;
-    logic [1:0][1:0]        entry_clk;
-    logic                   entry_write_pointer;
-    logic                   entry_read_pointer;
-    logic [1:0]             entry_count;
-    logic [1:0]             entry_count_next;
-    logic                   beat_complete;
-    logic                   beat_sent;
+    // OUTPUT REGISTERS
+    logic         line_low;              // the read stage holds the first line of a beat
+    logic         line_high;
+    logic         beat_sent;
+    logic         output_free;           // the output register is empty or sends at this edge
+    logic         output_from_line;
+    logic         output_from_pending;
+    logic         output_load;
+    logic         output_clk;
+    logic         pending_low_clk;
+    logic         pending_high_clk;
+    logic         pending_full;          // the pending register holds a whole beat
+    logic [127:0] pending_low;
+    logic [127:0] pending_high;
+    logic [7:0]   pending_header;
 
     // ROUND TO BF16
     function automatic logic [15:0] round_bf16(input logic [31:0] value);
@@ -167,68 +172,77 @@ module dce_combine_readout (
         end
     end
 
-    // OUTPUT QUEUE
-    // Each entry half has its own gated clock; an odd line completes the beat.
-    assign beat_complete = read_valid && read_line[0];
+    // OUTPUT REGISTERS
+    // A beat goes to the output register when its second line arrives, or waits in the pending register
+    // while the output register is full. The credit of four lines keeps the pending register from overflowing.
+    assign line_low = read_valid && !read_line[0];
+    assign line_high = read_valid && read_line[0];
     assign beat_sent = cmb_valid && cmb_ready;
+    assign output_free = !cmb_valid || cmb_ready;
+    assign output_from_pending = output_free && pending_full;
+    assign output_from_line = output_free && !pending_full && line_high;
+    assign output_load = output_from_pending || output_from_line;
 
-    generate
-        for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-            for (genvar half = 0; half < 2; half++) begin : g_half
+    dce_clock_gate u_pending_low_gate (
+        .clk         (clk),
+        .enable      (line_low),
+        .test_enable (scan_en),
+        .gated_clk   (pending_low_clk)
+    );
 
-                logic [127:0] stored_line;
+    always_ff @(posedge pending_low_clk) begin
+        pending_low <= rounded_line;
+    end
 
-                dce_clock_gate u_entry_gate (
-                    .clk         (clk),
-                    .enable      (read_valid && (entry_write_pointer == 1'(entry)) && (read_line[0] == 1'(half))),
-                    .test_enable (scan_en),
-                    .gated_clk   (entry_clk[entry][half])
-                );
+    dce_clock_gate u_pending_high_gate (
+        .clk         (clk),
+        .enable      (line_high && !output_from_line),
+        .test_enable (scan_en),
+        .gated_clk   (pending_high_clk)
+    );
 
-                always_ff @(posedge entry_clk[entry][half]) begin
-                    stored_line <= rounded_line;
-                end
-
-                assign entry_data[entry][half] = stored_line;
-
-            end
-        end
-    endgenerate
+    always_ff @(posedge pending_high_clk) begin
+        pending_high <= rounded_line;
+    end
 
     always_ff @(posedge clk) begin
-        if (beat_complete) begin
-            entry_header[entry_write_pointer] <= {read_line[3:1], read_token};
+        if (line_high) begin
+            pending_header <= {read_line[3:1], read_token};
         end
     end
 
-    assign entry_count_next = entry_count + {1'b0, beat_complete} - {1'b0, beat_sent};
-
     always_ff @(posedge clk) begin
         if (!reset_state_n) begin
-            entry_write_pointer <= 1'b0;
-            entry_read_pointer <= 1'b0;
-            entry_count <= 2'd0;
-        end else begin
-            if (beat_complete) begin
-                entry_write_pointer <= !entry_write_pointer;
-            end
-            if (beat_sent) begin
-                entry_read_pointer <= !entry_read_pointer;
-            end
-            entry_count <= entry_count_next;
+            pending_full <= 1'b0;
+        end else if (line_high && !output_from_line) begin
+            pending_full <= 1'b1;
+        end else if (output_from_pending) begin
+            pending_full <= 1'b0;
         end
+    end
+
+    dce_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_load),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        cmb_data[127:0] <= pending_low;
+        cmb_data[255:128] <= output_from_line ? rounded_line : pending_high;
+        cmb_header <= {8'h00, output_from_line ? {read_line[3:1], read_token} : pending_header};
     end
 
     always_ff @(posedge clk) begin
         if (!reset_ready_n) begin
             cmb_valid <= 1'b0;
-        end else begin
-            cmb_valid <= (entry_count_next != 2'd0);
+        end else if (output_load) begin
+            cmb_valid <= 1'b1;
+        end else if (beat_sent) begin
+            cmb_valid <= 1'b0;
         end
     end
-
-    assign cmb_data = entry_data[entry_read_pointer];
-    assign cmb_header = {8'h00, entry_header[entry_read_pointer]};
 
     assign empty = !active && (queue_count == 6'd0) && (outstanding == 3'd0);
 
