@@ -122,6 +122,11 @@ if {$mode eq "func"} {
     report_design_area >> $timing
     report_checks -path_delay max -group_path_count 20 -format end >> $timing
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $timing
+
+    # worst of each kind
+    report_checks -path_delay max -from [all_inputs] -fields {fanout} >> $timing
+    report_checks -path_delay max -to [all_outputs] -fields {fanout} >> $timing
+    report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -fields {fanout} >> $timing
 }
 
 puts "CHECKS DONE $mode failed=$failed"
