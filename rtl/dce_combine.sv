@@ -26,7 +26,6 @@ module dce_combine #(
     // RETURN-IN
     logic [HEADER_BITS+255:0] beat;
     logic                     beat_valid;
-    logic [15:0][31:0]        beat_product;
 
     // CAPTURE
     logic                     capture_load;
@@ -120,19 +119,8 @@ module dce_combine #(
         .out_data      (beat)
     );
 
-    // GATE PRODUCTS
-    generate
-        for (genvar element = 0; element < 16; element++) begin : g_product
-            dce_bf16_product u_product (
-                .element (beat[16*element +: 16]),
-                .gate    (beat[271:256]),
-                .product (beat_product[element])
-            );
-        end
-    endgenerate
-
     // CAPTURE STAGE
-    // The beat's products are registered here, so decode works from flops alone.
+    // The products are multiplied into the capture registers and normalized in decode.
     assign capture_load = beat_valid && (!capture_valid || capture_taken);
 
     dce_clock_gate u_capture_gate (
@@ -142,8 +130,18 @@ module dce_combine #(
         .gated_clk   (capture_clk)
     );
 
+    generate
+        for (genvar element = 0; element < 16; element++) begin : g_product
+            dce_bf16_product u_product (
+                .clk     (capture_clk),
+                .element (beat[16*element +: 16]),
+                .gate    (beat[271:256]),
+                .product (capture_product[element])
+            );
+        end
+    endgenerate
+
     always_ff @(posedge capture_clk) begin
-        capture_product <= beat_product;
         capture_token <= beat[276:272];
         capture_index <= beat[279:277];
         capture_count <= beat[281:280];
