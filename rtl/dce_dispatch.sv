@@ -27,7 +27,7 @@ module dce_dispatch (
     output logic         sequence_error
 );
 
-    localparam int SLICES = 16;          // token skid buffer slices of two elements
+    localparam int SLICES = 32;          // token skid buffer slices of one element
     localparam int GROUPS = 8;           // converter groups of four elements
     localparam int TAG_WIDTH = 31;
     localparam int ADVANCE_COPIES = 3;
@@ -56,16 +56,19 @@ module dce_dispatch (
     logic [19:0]               out_experts;
     logic                      first_beat_load;
     logic                      message;
-    logic [7:0]                block_scale;
+    logic [7:0]                block_largest;
     logic                      block_special;
     logic [47:0]               header;
     logic                      stage_load;
     logic                      stage_valid;
     logic [511:0]              stage_block;
-    logic [7:0]                stage_scale [GROUPS];
+    logic [7:0]                stage_largest [GROUPS];
     logic [GROUPS-1:0]         stage_special;
     logic [GROUPS-1:0]         stage_clear;
     logic [7:0]                stage_code;
+    logic [7:0]                stage_scale_largest;
+    logic                      stage_scale_special;
+    logic                      stage_message;
     logic [47:0]               stage_header;
     logic [255:0]              quantized;
     logic                      push;
@@ -99,12 +102,12 @@ module dce_dispatch (
     );
 
     // TOKEN SKID BUFFER
-    // The buffer is cut into slices with pointers of their own, so that no pointer drives
-    // more than one slice of multiplexers. Their handshake flops stay equal to the tag slice's.
+    // The buffer is cut into slices of one element, each with pointers of its own, so that no
+    // pointer drives more than 32 multiplexer inputs. Their handshake flops stay equal.
     assign tag_in = {tag_buffer, tag_round_slot, tag_round_end, tag_discard, tok_route[26:0]};
 
     dce_skid_buffer #(
-        .WIDTH (TAG_WIDTH)
+        .WIDTH (16)
     ) u_tag_skid (
         .clk           (clk),
         .reset_ready_n (reset_ready_n),
@@ -112,15 +115,30 @@ module dce_dispatch (
         .accept        (accept),
         .in_valid      (tok_valid),
         .in_ready      (tok_ready),
-        .in_data       (tag_in),
+        .in_data       (tag_in[15:0]),
         .out_valid     (skid_valid),
         .out_ready     (skid_ready),
-        .out_data      (tag_out)
+        .out_data      (tag_out[15:0])
+    );
+
+    dce_skid_buffer #(
+        .WIDTH (TAG_WIDTH - 16)
+    ) u_route_skid (
+        .clk           (clk),
+        .reset_ready_n (reset_ready_n),
+        .reset_state_n (reset_state_n),
+        .accept        (accept),
+        .in_valid      (tok_valid),
+        .in_ready      (),
+        .in_data       (tag_in[TAG_WIDTH-1:16]),
+        .out_valid     (),
+        .out_ready     (skid_ready),
+        .out_data      (tag_out[TAG_WIDTH-1:16])
     );
 
     for (genvar s = 0; s < SLICES; s++) begin : gen_slice
         dce_skid_buffer #(
-            .WIDTH (32)
+            .WIDTH (16)
         ) u_data_skid (
             .clk           (clk),
             .reset_ready_n (reset_ready_n),
@@ -128,10 +146,10 @@ module dce_dispatch (
             .accept        (accept),
             .in_valid      (tok_valid),
             .in_ready      (),
-            .in_data       (tok_data[32 * s +: 32]),
+            .in_data       (tok_data[16 * s +: 16]),
             .out_valid     (),
             .out_ready     (skid_ready),
-            .out_data      (block[32 * s +: 32])
+            .out_data      (block[16 * s +: 16])
         );
     end
 
@@ -148,7 +166,7 @@ module dce_dispatch (
 
     dce_dispatch_scale u_scale (
         .block   (block),
-        .scale   (block_scale),
+        .largest (block_largest),
         .special (block_special)
     );
 
@@ -181,7 +199,7 @@ module dce_dispatch (
     for (genvar g = 0; g < GROUPS; g++) begin : gen_stage_group
         logic        group_clock;
         logic [63:0] group_block;
-        logic [7:0]  group_scale;
+        logic [7:0]  group_largest;
         logic        group_special;
         logic        group_clear;
 
@@ -194,13 +212,13 @@ module dce_dispatch (
 
         always_ff @(posedge group_clock) begin
             group_block <= block[64 * g +: 64];
-            group_scale <= block_scale;
+            group_largest <= block_largest;
             group_special <= block_special && !message;
             group_clear <= message;
         end
 
         assign stage_block[64 * g +: 64] = group_block;
-        assign stage_scale[g] = group_scale;
+        assign stage_largest[g] = group_largest;
         assign stage_special[g] = group_special;
         assign stage_clear[g] = group_clear;
     end
@@ -215,15 +233,28 @@ module dce_dispatch (
     );
 
     always_ff @(posedge header_clock) begin
-        stage_code <= message ? 8'd0 : block_scale;
+        stage_scale_largest <= block_largest;
+        stage_scale_special <= block_special;
+        stage_message <= message;
         stage_header <= header;
+    end
+
+    // E8M0 CODE
+    always_comb begin
+        if (stage_message) begin
+            stage_code = 8'h00;
+        end else if (stage_scale_special) begin
+            stage_code = 8'hFF;
+        end else begin
+            stage_code = stage_scale_largest - 8'd8;
+        end
     end
 
     // CONVERTERS
     for (genvar i = 0; i < 32; i++) begin : gen_quant
         dce_fp8_quant u_quant (
             .element (stage_block[16 * i +: 16]),
-            .scale   (stage_scale[i / 4]),
+            .largest (stage_largest[i / 4]),
             .special (stage_special[i / 4]),
             .clear   (stage_clear[i / 4]),
             .result  (quantized[8 * i +: 8])

@@ -1,7 +1,8 @@
 // Dispatch-out register with one spare entry for the beat in flight during a stall.
 module dce_dispatch_output #(
     parameter int WIDTH = 312,
-    parameter int GROUP_WIDTH = 32,
+    parameter int GROUP_WIDTH = 32,             // bits behind one clock gate
+    parameter int SELECT_WIDTH = 16,            // bits behind one copy of the head select
     parameter int ADVANCE_COPIES = 3
 ) (
     input  logic                      clk,
@@ -17,11 +18,12 @@ module dce_dispatch_output #(
 );
 
     localparam int GROUPS = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
+    localparam int SELECTS = (WIDTH + SELECT_WIDTH - 1) / SELECT_WIDTH;
 
     logic              head_free;
     logic              head_load;
     logic              spare_valid;
-    logic [GROUPS-1:0] spare_select;            // copies of spare_valid for the head multiplexers
+    logic [SELECTS-1:0] spare_select;           // copies of spare_valid for the head multiplexers
     logic              out_valid_next;
     logic              spare_valid_next;
 
@@ -50,7 +52,7 @@ module dce_dispatch_output #(
         end else begin
             out_valid <= out_valid_next;
             spare_valid <= spare_valid_next;
-            spare_select <= {GROUPS{spare_valid_next}};
+            spare_select <= {SELECTS{spare_valid_next}};
             advance <= {ADVANCE_COPIES{!(out_valid_next && spare_valid_next)}};
         end
     end
@@ -80,7 +82,9 @@ module dce_dispatch_output #(
         );
 
         always_ff @(posedge head_clock) begin
-            head_part <= spare_select[g] ? spare_part : push_word[LOW +: SIZE];
+            for (int i = 0; i < SIZE; i++) begin
+                head_part[i] <= spare_select[(LOW + i) / SELECT_WIDTH] ? spare_part[i] : push_word[LOW + i];
+            end
         end
 
         always_ff @(posedge spare_clock) begin

@@ -41,7 +41,17 @@ module dce_dispatch_sequencer (
     logic       round_buffer_next;
     logic [7:0] released [2];
     logic [7:0] released_next [2];
-    logic       credit;
+    logic       peer_valid;
+    logic [2:0] peer_device;
+    logic       peer_buffer;
+    logic [7:0] released_kept [2];     // masks with the registered release and no clear
+    logic       credit_same;
+    logic       credit_other;
+    logic       release_asked;
+    logic       accept_held;
+    logic       accept_round_end;
+    logic       accept_reorder;
+    logic       accept_last;
     logic       boundary;
     logic       hole;
     logic       release_wait;
@@ -89,26 +99,63 @@ module dce_dispatch_sequencer (
     end
 
     // BUFFER CREDITS
-    // Opening a round clears the buffer's mask, and wins over a release in the same cycle,
+    // Releases are registered first, which keeps the path from receive off the token-in accept.
+    // Opening a round clears the buffer's mask and wins over a release in the same cycle,
     // which can only repeat one that was already counted.
+    always_ff @(posedge clk) begin
+        if (!reset_state_n) begin
+            peer_valid <= 1'b0;
+        end else begin
+            peer_valid <= peer_release_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        peer_device <= peer_release_device;
+        peer_buffer <= peer_release_buffer;
+    end
+
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            released_next[b] = released[b];
-            if (peer_release_valid && (peer_release_buffer == 1'(b))) begin
-                released_next[b][peer_release_device] = 1'b1;
+            released_kept[b] = released[b];
+            if (peer_valid && (peer_buffer == 1'(b))) begin
+                released_kept[b][peer_device] = 1'b1;
             end
+            released_next[b] = released_kept[b];
             if (opening && (round_buffer == 1'(b))) begin
                 released_next[b] = 8'h00;
             end
         end
     end
 
-    assign credit = &(released_next[round_buffer_next] | ~active_devices);
+    assign credit_same = &(released_kept[round_buffer] | ~active_devices);
+    assign credit_other = &(released_kept[!round_buffer] | ~active_devices);
 
     // TOKEN-IN ACCEPT
-    assign boundary = (expected_next == 2'd0);
-    assign hole = release_request && !release_wait && !release_done && boundary;
-    assign accept = (run || !boundary) && (round_open_next || credit) && !hole;
+    // The accept for each kind of transfer is ready from state alone, and the port's beat field
+    // only selects among them, which keeps the token-in input path short.
+    assign release_asked = release_request && !release_wait && !release_done;
+    assign accept_held = (run || (expected != 2'd0)) && (round_open || credit_same) && !(release_asked && (expected == 2'd0));
+    assign accept_round_end = run && credit_other && !release_asked;
+    assign accept_reorder = run && (round_open || credit_same) && !release_asked;
+    assign accept_last = run && !release_asked;
+
+    always_comb begin
+        if (!transfer) begin
+            accept = accept_held;
+        end else if (marker) begin
+            accept = (expected == 2'd0) ? accept_round_end : accept_reorder;
+        end else if (beat != expected) begin
+            accept = accept_reorder;
+        end else if (beat == 2'd3) begin
+            accept = accept_last;
+        end else begin
+            accept = 1'b1;
+        end
+    end
+
+    assign boundary = !transfer ? (expected == 2'd0) : (marker || (beat != expected) || (beat == 2'd3));
+    assign hole = release_asked && boundary;
 
     // RELEASE SLOT
     assign held_next = held + {1'b0, transfer} - {1'b0, skid_pop};

@@ -1,7 +1,7 @@
 // Converts one BF16 element to FP8 E4M3 under a power-of-two block scale.
 module dce_fp8_quant (
     input  logic [15:0] element,
-    input  logic [7:0]  scale,    // E8M0 code of the block
+    input  logic [7:0]  largest,  // largest exponent field of the block, at least 8
     input  logic        special,  // block holds an infinity or a NaN
     input  logic        clear,    // message without data
     output logic [7:0]  result
@@ -11,7 +11,8 @@ module dce_fp8_quant (
     logic [7:0] exponent;
     logic [6:0] fraction;
     logic [7:0] significand;
-    logic [9:0] biased;           // E4M3 exponent field before rounding, two's complement
+    logic [7:0] distance;         // largest minus this exponent field
+    logic [3:0] field;            // E4M3 exponent field of a normal result before rounding
     logic       normal;
     logic       tiny;
     logic       normal_up;
@@ -29,30 +30,33 @@ module dce_fp8_quant (
     assign significand = {1'b1, fraction};
 
     // EXPONENT AFTER SCALING
-    assign biased = {2'b00, exponent} + 10'd7 - {2'b00, scale};
-    assign normal = !biased[9] && (biased != 10'd0);
-    assign tiny = (biased == 10'd0) || ((biased[9:2] == 8'hFF) && (biased[1:0] != 2'b00));
+    // The scale is 2^(largest - 135), so the E4M3 field is 15 - distance: normal up to a
+    // distance of 14, subnormal from 15 to 18, and zero beyond.
+    assign distance = largest - exponent;
+    assign field = ~distance[3:0];
+    assign normal = (distance[7:4] == 4'd0) && (distance[3:0] != 4'hF);
+    assign tiny = (distance == 8'd15) || ((distance[7:4] == 4'd1) && (distance[3:2] == 2'b00) && (distance[1:0] != 2'b11));
 
     // NORMAL RANGE
     assign normal_up = fraction[3] && ((fraction[2:0] != 3'b000) || fraction[4]);
-    assign normal_code = {1'b0, biased[3:0], fraction[6:4]} + {7'd0, normal_up};
+    assign normal_code = {1'b0, field, fraction[6:4]} + {7'd0, normal_up};
     assign clip = normal_code[7] || (normal_code[6:0] == 7'h7F);
 
     // SUBNORMAL RANGE
-    // The low two bits of the biased exponent give the right shift of 1 to 4.
+    // The low two bits of the distance give the right shift of 1 to 4.
     always_comb begin
-        case (biased[1:0])
-            2'b00: begin
+        case (distance[1:0])
+            2'b11: begin
                 tiny_mantissa = significand[7:5];
                 tiny_guard = significand[4];
                 tiny_sticky = significand[3:0] != 4'd0;
             end
-            2'b11: begin
+            2'b00: begin
                 tiny_mantissa = {1'b0, significand[7:6]};
                 tiny_guard = significand[5];
                 tiny_sticky = significand[4:0] != 5'd0;
             end
-            2'b10: begin
+            2'b01: begin
                 tiny_mantissa = {2'b00, significand[7]};
                 tiny_guard = significand[6];
                 tiny_sticky = significand[5:0] != 6'd0;
