@@ -5,7 +5,8 @@ BUILD := $(CURDIR)/build/flow
 NUM_CORES := 8
 COMBINE_LANES ?= 8
 RTL_FILES ?= $(wildcard $(CURDIR)/rtl/*.sv)
-SDC := $(CURDIR)/constraints/dce_func.sdc
+CONSTRAINTS ?= $(CURDIR)/constraints
+SDC := $(CONSTRAINTS)/dce_func.sdc
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -60,12 +61,12 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 # nothing, an illegal macro or cell, or an open supply, in either mode.
 PLACE_CHECKS := constraints macros placement supply_VDD supply_VSS
 
-place-ci: $(RESULTS)/3_place.odb constraints/dce_shift.sdc flow/check_place.tcl
+place-ci: $(RESULTS)/3_place.odb $(CONSTRAINTS)/dce_shift.sdc flow/check_place.tcl
 	for mode in func shift; do \
 		log=$(LOGS)/3_check_$$mode.log; \
 		rm -f $$log; \
 		timeout 1800 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_$$mode \
-			CHECK_DB=3_place.odb CHECK_MODE=$$mode SDC_FILE=$(CURDIR)/constraints/dce_$$mode.sdc > /dev/null || { echo "place-ci: $$mode check stopped, see $$log"; exit 1; }; \
+			CHECK_DB=3_place.odb CHECK_MODE=$$mode SDC_FILE=$(CONSTRAINTS)/dce_$$mode.sdc > /dev/null || { echo "place-ci: $$mode check stopped, see $$log"; exit 1; }; \
 		sed -n "/^CONSTRAINTS BEGIN $$mode/,/^CONSTRAINTS END $$mode/p" $$log > $$log.sdc; \
 		grep -q "^CONSTRAINTS END $$mode" $$log.sdc || { echo "place-ci: $$mode constraints not read"; exit 1; }; \
 		if grep -iE "warning|error" $$log.sdc; then echo "place-ci: $$mode constraints warn"; exit 1; fi; \
