@@ -32,7 +32,8 @@ set_thread_count $::env(NUM_CORES)
 read_rtl -top dce -parameter COMBINE_LANES=$::env(COMBINE_LANES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $output/stages
 
 report_results > $output/results.txt
 report_cell_usage > $output/cells.txt
