@@ -14,6 +14,7 @@ RESULTS := $(BUILD)/results/asap7/dce/base
 LOGS := $(BUILD)/logs/asap7/dce/base
 REPORTS := $(BUILD)/reports/asap7/dce/base
 MACRO_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+CELL_LEFS := $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) \
@@ -40,7 +41,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/dce.v flow/config.mk
 # FLOORPLAN
 $(FLOORPLAN_DIR)/floorplan.tcl: $(SYNTH_DIR)/dce.v flow/floorplan.py
 	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/dce.v --cells $(SYNTH_DIR)/cells.txt \
-		--macro-lef $(MACRO_LEF) --output $(FLOORPLAN_DIR)
+		--macro-lef $(MACRO_LEF) $(foreach lef,$(CELL_LEFS),--cell-lef $(lef)) --output $(FLOORPLAN_DIR)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -84,7 +85,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/export_def.tcl
 
 $(BUILD)/placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture EXPORT_DB=3_place \
-		PICTURE=$@ OPENROAD_EXE=$(OPENROAD_VIEWER) > /dev/null
+		PICTURE=$@ PICTURE_RESOLUTION=0.1 OPENROAD_EXE=$(OPENROAD_VIEWER) > /dev/null
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR) $(FLOORPLAN_DIR)

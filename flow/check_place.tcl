@@ -121,6 +121,7 @@ if {$mode eq "func"} {
     report_tns >> $timing
     report_design_area >> $timing
     report_checks -path_delay max -group_path_count 20 -format end >> $timing
+    report_checks -path_delay max -group_path_count 10 -format summary >> $timing
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $timing
 
     # worst of each kind

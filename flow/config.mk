@@ -12,8 +12,16 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# DFFHQx4 has no scan twin. The platform sets this list with '=', so it is overridden here.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# CELLS
+# The scan swap needs SDFH, so only synthesis bars SDF*. DFFHQx4 has no scan twin.
+# The platform sets this list with '=', so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# CORNERS
+# The SRAM has one typical view, so both corners read it.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 -include $(FLOORPLAN_DIR)/floorplan.mk
@@ -22,8 +30,11 @@ export PDN_TCL = $(DCE_ROOT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 0
+export POST_FLOORPLAN_TCL = $(DCE_ROOT)/flow/scan_swap.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DCE_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt

@@ -36,6 +36,7 @@ NORTH_GROUPS = [
 ]
 
 BANK = re.compile(r"u_combine\.u_acc_bank_(\d+)\.")
+SCAN_TWIN = re.compile(r"^DFFHQNx(\d+)_(ASAP7_75t_\w+)$")
 SLOT_BUFFER = re.compile(r"u_receive\.u_slot_buffer_(\d+)\.")
 
 
@@ -70,6 +71,32 @@ def read_cell_area(cell_report, master):
         if cell not in (master, "cells"):
             total += float(area)
     return total
+
+
+def read_cell_sizes(lef_texts):
+    sizes = {}
+    for text in lef_texts:
+        for name, width, height in re.findall(
+                r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
+            sizes[name] = float(width) * float(height)
+    return sizes
+
+
+# The scan step swaps every DFFHQN for the SDFH of the same drive after the floorplan,
+# so the outline is sized for the larger flop.
+def read_scan_growth(cell_report, sizes):
+    growth = 0.0
+    flops = 0
+    for count, _, cell in re.findall(r"^\s*(\d+)\s+([\d.]+)\s+(\S+)\s*$", cell_report, re.M):
+        twin = SCAN_TWIN.match(cell)
+        if not twin:
+            continue
+        scan_cell = f"SDFHx{twin.group(1)}_{twin.group(2)}"
+        if cell not in sizes or scan_cell not in sizes:
+            raise SystemExit(f"floorplan: no LEF size for {cell} or {scan_cell}")
+        growth += int(count) * (sizes[scan_cell] - sizes[cell])
+        flops += int(count)
+    return growth, flops
 
 
 def read_macro_size(lef_text, master):
@@ -183,6 +210,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--cells", required=True, help="cell report of synthesis")
     parser.add_argument("--macro-lef", required=True)
+    parser.add_argument("--cell-lef", action="append", required=True, help="standard cell LEF, once a Vt")
     parser.add_argument("--master", default="fakeram7_64x256")
     parser.add_argument("--top", default="dce")
     parser.add_argument("--output", required=True, help="folder for floorplan.mk and floorplan.tcl")
@@ -191,7 +219,11 @@ def main():
     netlist = Path(arguments.netlist).read_text()
     ports = read_ports(netlist, arguments.top)
     macros = read_macros(netlist, arguments.master)
-    cell_area = read_cell_area(Path(arguments.cells).read_text(), arguments.master)
+    cell_report = Path(arguments.cells).read_text()
+    synthesized_area = read_cell_area(cell_report, arguments.master)
+    sizes = read_cell_sizes(Path(path).read_text() for path in arguments.cell_lef)
+    scan_growth, scan_flops = read_scan_growth(cell_report, sizes)
+    cell_area = synthesized_area + scan_growth
     macro_width, macro_height = read_macro_size(Path(arguments.macro_lef).read_text(), arguments.master)
 
     rows = 5
@@ -233,6 +265,8 @@ def main():
     (output / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 
     summary = [
+        f"synthesized     {synthesized_area:10.1f} um2",
+        f"scan swap       {scan_growth:10.1f} um2 for {scan_flops} flops",
         f"cell area       {cell_area:10.1f} um2",
         f"core            {layout['width']:.3f} x {layout['height']:.3f} um",
         f"die             {die[2]:.3f} x {die[3]:.3f} um",

@@ -5,4 +5,4 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/$::env(EXPORT_DB).def
 
-save_image -resolution 0.1 $::env(PICTURE)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
