@@ -2,21 +2,42 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl=${1:-$root/rtl}
+design=${1:-$root/rtl}
 work=${2:-$root/build/dft/xcheck}
 
 command -v poppy >/dev/null || { echo "xcheck: poppy not found" >&2; exit 1; }
-sources=("$rtl"/*.sv)
-if [ ! -f "$rtl/dce.sv" ]; then
-    echo "xcheck: no dce.sv in $rtl" >&2
-    exit 1
-fi
 mkdir -p "$work"
+work=$(realpath "$work")
+options=()
+
+# RTL folder, netlist or layout database
+if [ -d "$design" ]; then
+    if [ ! -f "$design/dce.sv" ]; then
+        echo "xcheck: no dce.sv in $design" >&2
+        exit 1
+    fi
+    sources=("$design"/*.sv "$root"/tb/models/*.sv)
+else
+    if [ ! -s "$design" ]; then
+        echo "xcheck: missing or empty $design" >&2
+        exit 1
+    fi
+    if [[ $design == *.odb ]]; then
+        command -v laypnr >/dev/null || { echo "xcheck: laypnr not found" >&2; exit 1; }
+        printf 'read_db %s\nwrite_verilog %s\n' "$(realpath "$design")" "$work/netlist.v" > "$work/write_netlist.tcl"
+        timeout 600 laypnr -no_init -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+            || { echo "xcheck: no netlist from $design, see $work/write_netlist.log" >&2; exit 1; }
+        design=$work/netlist.v
+    fi
+    python3 "$root/tests/scan/cell_models.py" --output "$work/cells.v"
+    sources=("$work/cells.v" "$root/tb/models/fakeram7_64x256.sv" "$design")
+    options=(-nospecify)
+fi
 
 # Four-state run, registers start unknown
 status=0
-timeout 900 poppy sim --threads 4 --build-threads 4 --seed 1 --top dce_xcheck_tb \
-    "${sources[@]}" "$root"/tb/models/*.sv "$root/tests/xcheck/dce_xcheck_tb.sv" \
+timeout 900 poppy sim "${options[@]}" --threads 4 --build-threads 4 --seed 1 --top dce_xcheck_tb \
+    "${sources[@]}" "$root/tests/xcheck/dce_xcheck_tb.sv" \
     > "$work/xcheck.log" 2>&1 || status=$?
 
 grep -E "^(XCHECK|ERROR)|error" "$work/xcheck.log" | head -20
