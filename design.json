@@ -28,6 +28,7 @@
     "rtl/dce_receive_write.sv",
     "rtl/dce_reset_sync.sv",
     "rtl/dce_skid_buffer.sv",
+    "rtl/dce_skid_register.sv",
     "rtl/dce_sram_64x256.sv",
     "rtl/dce_sync.sv"
   ],

@@ -102,11 +102,12 @@ module dce_dispatch (
     );
 
     // TOKEN SKID BUFFER
-    // The buffer is cut into slices of one element, each with pointers of its own, so that no
-    // pointer drives more than 32 multiplexer inputs. Their handshake flops stay equal.
+    // The buffer is cut into slices of one element, each with a count of its own, so that no
+    // select drives more than 16 flops. Their handshake flops stay equal. The block leaves each
+    // slice from a register, which keeps the skid select out of the maximum tree.
     assign tag_in = {tag_buffer, tag_round_slot, tag_round_end, tag_discard, tok_route[26:0]};
 
-    dce_skid_buffer #(
+    dce_skid_register #(
         .WIDTH (16)
     ) u_tag_skid (
         .clk           (clk),
@@ -121,7 +122,7 @@ module dce_dispatch (
         .out_data      (tag_out[15:0])
     );
 
-    dce_skid_buffer #(
+    dce_skid_register #(
         .WIDTH (TAG_WIDTH - 16)
     ) u_route_skid (
         .clk           (clk),
@@ -137,7 +138,7 @@ module dce_dispatch (
     );
 
     for (genvar s = 0; s < SLICES; s++) begin : gen_slice
-        dce_skid_buffer #(
+        dce_skid_register #(
             .WIDTH (16)
         ) u_data_skid (
             .clk           (clk),

@@ -65,7 +65,7 @@ module dce_receive (
 
     // RECEIVE-IN SKID BUFFER
     // The write stage never stalls, so the skid buffer drains every cycle.
-    dce_skid_buffer #(
+    dce_skid_register #(
         .WIDTH (296)
     ) u_receive_in (
         .clk           (clk),

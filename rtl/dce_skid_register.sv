@@ -1,0 +1,75 @@
+// Two-entry skid buffer whose output word comes straight from a register.
+module dce_skid_register #(
+    parameter int WIDTH = 32
+) (
+    input  logic             clk,
+    input  logic             reset_ready_n,
+    input  logic             reset_state_n,
+    input  logic             accept,         // ready may rise only while this is high
+    input  logic             in_valid,
+    output logic             in_ready,
+    input  logic [WIDTH-1:0] in_data,
+    output logic             out_valid,
+    input  logic             out_ready,
+    output logic [WIDTH-1:0] out_data
+);
+
+    logic [WIDTH-1:0] head;
+    logic [WIDTH-1:0] spare;
+    logic [1:0]       count;
+    logic [1:0]       count_next;
+    logic             push;
+    logic             pop;
+    logic             head_load;
+
+    assign push = in_valid && in_ready;
+    assign pop = out_valid && out_ready;
+    assign out_data = head;
+
+    always_comb begin
+        count_next = count;
+        if (push && !pop) begin
+            count_next = count + 2'd1;
+        end else if (pop && !push) begin
+            count_next = count - 2'd1;
+        end
+    end
+
+    // STORAGE
+    // The head is reloaded whenever it is empty or leaves, and the spare whenever ready is high,
+    // valid or not, so neither the input valid nor the output word drives a select.
+    assign head_load = (count == 2'd0) || pop;
+
+    always_ff @(posedge clk) begin
+        if (head_load) begin
+            head <= (count == 2'd2) ? spare : in_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (in_ready) begin
+            spare <= in_data;
+        end
+    end
+
+    // COUNT
+    always_ff @(posedge clk) begin
+        if (!reset_state_n) begin
+            count <= 2'd0;
+        end else begin
+            count <= count_next;
+        end
+    end
+
+    // HANDSHAKE FLOPS
+    always_ff @(posedge clk) begin
+        if (!reset_ready_n) begin
+            in_ready <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            in_ready <= accept && (count_next != 2'd2);
+            out_valid <= (count_next != 2'd0);
+        end
+    end
+
+endmodule
