@@ -89,3 +89,5 @@ $(BUILD)/placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR) $(FLOORPLAN_DIR)
+
+-include checks.mk

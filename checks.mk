@@ -1,0 +1,5 @@
+.PHONY: ci checks
+
+# CI
+ci:
+	MAKE="$(MAKE)" scripts/ci.sh

@@ -1,0 +1,85 @@
+#!/bin/bash
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+make_command=${MAKE:-make}
+flow=$root/build/ci-flow
+results=$flow/results/asap7/dce/base
+logs=$root/build/ci-logs
+steps=(function model place def equivalence early floorplan xcheck scan_shift)
+
+mkdir -p "$logs"
+rm -f "$logs"/*.status "$logs"/*.log
+
+# STEP RUNNER
+# step NAME NEEDED LIMIT COMMAND..: runs COMMAND under a time limit once the step NEEDED has passed.
+step() {
+    local name=$1 needed=$2 limit=$3
+    shift 3
+    local log=$logs/$name.log start=$SECONDS status=0
+    if [ "$needed" != - ] && ! grep -q "^pass" "$logs/$needed.status" 2>/dev/null; then
+        echo "fail 0 not run, because $needed did not pass" > "$logs/$name.status"
+        echo "ci: $name FAIL, not run because $needed did not pass"
+        return 1
+    fi
+    timeout "$limit" "$@" > "$log" 2>&1 || status=$?
+    local seconds=$((SECONDS - start))
+    if [ $status -eq 0 ]; then
+        echo "pass $seconds" > "$logs/$name.status"
+        echo "ci: $name pass in $seconds s"
+    else
+        [ $status -eq 124 ] && echo "ci: $name stopped after $limit s" >> "$log"
+        echo "fail $seconds exit $status" > "$logs/$name.status"
+        echo "ci: $name FAIL (exit $status) in $seconds s, last lines of $log:"
+        tail -15 "$log" | sed 's/^/    /'
+        return 1
+    fi
+}
+
+# A sign-off run passes on exit 0 with its verdict line, which a crash would not print.
+signoff_run() {
+    local output status=0
+    output=$(signoff run signoff/dce.toml "$@" 2>&1) || status=$?
+    printf '%s\n' "$output"
+    [ $status -eq 0 ] && printf '%s\n' "$output" | tail -1 | grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN) "
+}
+export -f signoff_run
+
+# FUNCTION AND MODEL
+step function - 5400 bash -c 'signoff_run "$@"' - --only lock,design,bench,mutants,coverage --out build/ci-signoff &
+step model - 300 python3 model/test_model.py &
+
+# FLOW THROUGH PLACEMENT AND ITS CHECKS
+(
+    step place - 3600 "$make_command" --no-print-directory place-ci BUILD="$flow"
+    step def place 900 "$make_command" --no-print-directory "$results/3_place.def" BUILD="$flow"
+    step equivalence place 3600 tools/eqcheck.sh "$results/3_place.odb" "$flow/synth/stages" "$root/build/ci-eqcheck" &
+    step early def 1800 bash -c 'signoff_run "$@"' - --early "$results/3_place.def" --out build/ci-early &
+    step floorplan place 900 env FLOORPLAN_DIR="$flow/floorplan" tools/check_floorplan.sh "$results" \
+        "$results/scan_chains.txt" "$root/build/ci-floorplan" &
+    step xcheck place 1200 tools/xcheck.sh "$results/3_place.odb" "$root/build/ci-xcheck" &
+    step scan_shift place 2400 tools/scan_shift.sh "$results/3_place.odb" "$results/scan_chains.txt" \
+        "$root/build/ci-scan" &
+    wait
+) &
+
+wait
+
+# SUMMARY
+passed=0
+failed=0
+for name in "${steps[@]}"; do
+    if [ ! -f "$logs/$name.status" ]; then
+        echo "fail 0 no result" > "$logs/$name.status"
+    fi
+    read -r verdict seconds rest < "$logs/$name.status"
+    printf "%-12s %-5s %5s s  %s\n" "$name" "$verdict" "$seconds" "$rest"
+    if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
