@@ -39,7 +39,7 @@ module dce_receive (
     logic         update_buffer;
     logic [3:0]   update_slot;
     logic [1:0]   update_beat;
-    logic [31:0]  update_scale;
+    logic [7:0]   update_scale;
     logic [6:0]   update_entry;
     logic [127:0] used;
     logic [1:0]   complete;

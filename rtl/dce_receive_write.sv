@@ -14,12 +14,12 @@ module dce_receive_write (
     input  logic         drain_buffer,
     output logic [1:0]   sram_write,          // one per slot buffer
     output logic [5:0]   write_row,
-    output logic         row_update,          // accepted data row, one cycle later
-    output logic         slot_update,         // accepted beat 3, one cycle later
+    output logic         row_update,          // accepted data row
+    output logic         slot_update,         // accepted beat 3
     output logic         update_buffer,
     output logic [3:0]   update_slot,         // {sender, slot}
     output logic [1:0]   update_beat,
-    output logic [31:0]  update_scale,        // four copies, one for each 32 rows
+    output logic [7:0]   update_scale,
     output logic [6:0]   update_entry,        // {count, token slot}
     output logic [127:0] used,                // bit 64 buffer + 16 expert + slot
     output logic [1:0]   complete,            // all flags in, drain not started
@@ -78,26 +78,15 @@ module dce_receive_write (
     assign completes = flag_accept && ((flags_next & active_devices) == active_devices);
 
     // TABLE UPDATE
-    // Scales, slot fields and bitmaps are written one cycle after the row. A drain
-    // reads them at least two cycles after the completing flag, so none is missed.
-    always_ff @(posedge clk) begin
-        if (!reset_state_n) begin
-            row_update <= 1'b0;
-            slot_update <= 1'b0;
-        end else begin
-            row_update <= data_accept;
-            slot_update <= data_accept && (beat == 2'd3);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        update_buffer <= buffer;
-        update_slot <= {sender, slot};
-        update_beat <= beat;
-        update_scale <= {4{scale}};
-        update_entry <= {header[19:18], header[17:13]};
-        update_mask <= header[12:9];
-    end
+    // Scales, slot fields and bitmaps are written at the same edge as the row.
+    assign row_update = data_accept;
+    assign slot_update = data_accept && (beat == 2'd3);
+    assign update_buffer = buffer;
+    assign update_slot = {sender, slot};
+    assign update_beat = beat;
+    assign update_scale = scale;
+    assign update_entry = {header[19:18], header[17:13]};
+    assign update_mask = header[12:9];
 
     // FLAGS AND BITMAPS
     for (genvar b = 0; b < 2; b++) begin : g_buffer
