@@ -23,7 +23,10 @@ module dce_combine #(
     localparam int STEP_BITS = $clog2(STEPS);
     localparam int HEADER_BITS = 26;               // ret_header[31:26] is reserved
 
+    localparam int RETURN_SLICES = 9;              // return-in skid slices, the last one 26 bits
+
     // RETURN-IN
+    logic [HEADER_BITS+255:0] beat_in;
     logic [HEADER_BITS+255:0] beat;
     logic                     beat_valid;
 
@@ -104,20 +107,37 @@ module dce_combine #(
 
     // RETURN-IN SKID BUFFER
     // Ready rises only while the engine runs, and a beat waits here while decode is blocked.
-    dce_skid_buffer #(
-        .WIDTH (HEADER_BITS + 256)
-    ) u_return_buffer (
-        .clk           (clk),
-        .reset_ready_n (reset_ready_n),
-        .reset_state_n (reset_state_n),
-        .accept        (run),
-        .in_valid      (ret_valid),
-        .in_ready      (ret_ready),
-        .in_data       ({ret_header[HEADER_BITS-1:0], ret_data}),
-        .out_valid     (beat_valid),
-        .out_ready     (capture_load),
-        .out_data      (beat)
-    );
+    // The buffer is cut into slices of 32 bits, each with pointers of its own, so that no
+    // pointer drives more than 32 multiplexer inputs. Their handshake flops stay equal.
+    assign beat_in = {ret_header[HEADER_BITS-1:0], ret_data};
+
+    for (genvar s = 0; s < RETURN_SLICES; s++) begin : g_return_buffer
+        localparam int LOW = 32 * s;
+        localparam int SIZE = (HEADER_BITS + 256 - LOW < 32) ? HEADER_BITS + 256 - LOW : 32;
+
+        logic slice_ready;
+        logic slice_valid;
+
+        dce_skid_buffer #(
+            .WIDTH (SIZE)
+        ) u_return_buffer (
+            .clk           (clk),
+            .reset_ready_n (reset_ready_n),
+            .reset_state_n (reset_state_n),
+            .accept        (run),
+            .in_valid      (ret_valid),
+            .in_ready      (slice_ready),
+            .in_data       (beat_in[LOW +: SIZE]),
+            .out_valid     (slice_valid),
+            .out_ready     (capture_load),
+            .out_data      (beat[LOW +: SIZE])
+        );
+
+        if (s == RETURN_SLICES - 1) begin : g_handshake
+            assign ret_ready = slice_ready;
+            assign beat_valid = slice_valid;
+        end
+    end
 
     // CAPTURE STAGE
     // The products are multiplied into the capture registers and normalized in decode.

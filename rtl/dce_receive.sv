@@ -27,7 +27,11 @@ module dce_receive (
     output logic         protocol_error
 );
 
+    localparam int SLICES = 10;               // receive-in skid slices, the last one 8 bits
+    localparam int HEADER_SLICE = 8;          // bits 287:256, the scale and the header's low bits
+
     logic         beat_valid;
+    logic [295:0] beat_in;
     logic [295:0] beat;
     logic [255:0] beat_data;
     logic [7:0]   beat_scale;
@@ -64,21 +68,38 @@ module dce_receive (
     logic [255:0] read_data [2];
 
     // RECEIVE-IN SKID BUFFER
-    // The write stage never stalls, so the skid buffer drains every cycle.
-    dce_skid_register #(
-        .WIDTH (296)
-    ) u_receive_in (
-        .clk           (clk),
-        .reset_ready_n (reset_ready_n),
-        .reset_state_n (reset_state_n),
-        .accept        (run),
-        .in_valid      (rcv_valid),
-        .in_ready      (rcv_ready),
-        .in_data       ({rcv_header, rcv_scale, rcv_data}),
-        .out_valid     (beat_valid),
-        .out_ready     (1'b1),
-        .out_data      (beat)
-    );
+    // The write stage never stalls, so the skid buffer drains every cycle. It is cut into
+    // slices of 32 bits, each with a count of its own, so that no select or enable drives
+    // more than 32 flops. Their handshake flops stay equal, and the header slice gives them.
+    assign beat_in = {rcv_header, rcv_scale, rcv_data};
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_receive_in
+        localparam int LOW = 32 * s;
+        localparam int SIZE = (296 - LOW < 32) ? 296 - LOW : 32;
+
+        logic slice_ready;
+        logic slice_valid;
+
+        dce_skid_register #(
+            .WIDTH (SIZE)
+        ) u_receive_in (
+            .clk           (clk),
+            .reset_ready_n (reset_ready_n),
+            .reset_state_n (reset_state_n),
+            .accept        (run),
+            .in_valid      (rcv_valid),
+            .in_ready      (slice_ready),
+            .in_data       (beat_in[LOW +: SIZE]),
+            .out_valid     (slice_valid),
+            .out_ready     (1'b1),
+            .out_data      (beat[LOW +: SIZE])
+        );
+
+        if (s == HEADER_SLICE) begin : g_handshake
+            assign rcv_ready = slice_ready;
+            assign beat_valid = slice_valid;
+        end
+    end
 
     assign beat_data = beat[255:0];
     assign beat_scale = beat[263:256];
