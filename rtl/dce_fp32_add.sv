@@ -33,7 +33,8 @@ module dce_fp32_add (
     logic [7:0]  align_exponent;
     logic [23:0] align_large;
     logic [23:0] align_small;
-    logic [4:0]  align_shift;
+    logic [4:0]  align_shift;          // shift of the kept bits
+    logic [4:0]  align_sticky_shift;   // copy of the shift for the sticky bits
     logic        align_subtract;
     logic        align_nan;
     logic        align_infinity;
@@ -42,6 +43,7 @@ module dce_fp32_add (
 
     // STAGE 2
     logic [54:0] shifted_small;
+    logic [54:0] shifted_sticky;
     logic [27:0] large_term;
     logic [27:0] small_term;
     logic [27:0] raw_sum;
@@ -53,6 +55,8 @@ module dce_fp32_add (
     logic [7:0]  sum_exponent;
     logic [27:0] sum_value;
     logic [4:0]  sum_leading_zeros;
+    logic [4:0]  sum_shift_high;       // copies of the leading zeros for each half of the shifter
+    logic [4:0]  sum_shift_low;
     logic        sum_zero;
     logic        sum_nan;
     logic        sum_infinity;
@@ -60,10 +64,16 @@ module dce_fp32_add (
     logic        sum_zero_sign;
 
     // STAGE 3
+    logic [27:0] normalized_high;
+    logic [27:0] normalized_low;
     logic [27:0] normalized;
     logic        round_up;
     logic [24:0] rounded;
     logic [9:0]  exponent_normalized;
+    logic [9:0]  exponent_carried;        // exponent when rounding carries out
+    logic        overflow_normalized;
+    logic        overflow_carried;
+    logic        round_carry;
     logic [9:0]  exponent_final;
     logic        overflow;
     logic        underflow;
@@ -103,6 +113,7 @@ module dce_fp32_add (
         align_large <= a_larger ? {!a_zero, a_magnitude[22:0]} : {!b_zero, b_magnitude[22:0]};
         align_small <= a_larger ? {!b_zero, b_magnitude[22:0]} : {!a_zero, a_magnitude[22:0]};
         align_shift <= (exponent_difference > 8'd31) ? 5'd31 : exponent_difference[4:0];
+        align_sticky_shift <= (exponent_difference > 8'd31) ? 5'd31 : exponent_difference[4:0];
         align_subtract <= a_sign ^ b_sign;
         align_nan <= a_nan || b_nan || (a_infinity && b_infinity && (a_sign != b_sign));
         align_infinity <= a_infinity || b_infinity;
@@ -112,9 +123,11 @@ module dce_fp32_add (
 
     // ALIGN
     // The small significand is shifted inside 55 bits so that no bit is lost before the sticky OR.
+    // The kept bits and the sticky bits each have their own copy of the shift, which halves its fanout.
     assign shifted_small = {align_small, 31'h0000_0000} >> align_shift;
+    assign shifted_sticky = {align_small, 31'h0000_0000} >> align_sticky_shift;
     assign large_term = {1'b0, align_large, 3'b000};
-    assign small_term = {1'b0, shifted_small[54:29], |shifted_small[28:0]};
+    assign small_term = {1'b0, shifted_small[54:29], |shifted_sticky[28:0]};
 
     // ADD OR SUBTRACT
     // The larger magnitude is on the left, so the difference is never negative.
@@ -142,6 +155,8 @@ module dce_fp32_add (
         sum_exponent <= align_exponent;
         sum_value <= raw_sum;
         sum_leading_zeros <= leading_zeros;
+        sum_shift_high <= leading_zeros;
+        sum_shift_low <= leading_zeros;
         sum_zero <= (raw_sum == 28'h000_0000);
         sum_nan <= align_nan;
         sum_infinity <= align_infinity;
@@ -150,16 +165,25 @@ module dce_fp32_add (
     end
 
     // NORMALIZE
-    assign normalized = sum_value << sum_leading_zeros;
+    assign normalized_high = sum_value << sum_shift_high;
+    assign normalized_low = sum_value << sum_shift_low;
+    assign normalized = {normalized_high[27:14], normalized_low[13:0]};
     assign exponent_normalized = {2'b00, sum_exponent} + 10'd1 - {5'b00000, sum_leading_zeros};
 
     // ROUND TO NEAREST EVEN
     assign round_up = normalized[3] && (normalized[4] || (normalized[2:0] != 3'b000));
     assign rounded = {1'b0, normalized[27:4]} + {24'h000000, round_up};
-    assign exponent_final = exponent_normalized + {9'h000, rounded[24]};
+
+    // Both exponents and their overflow are formed beside the rounding adder, and its carry
+    // only selects among them, which keeps the exponent adder off the end of the path.
+    assign round_carry = round_up && (normalized[27:4] == 24'hFF_FFFF);
+    assign exponent_carried = exponent_normalized + 10'd1;
+    assign overflow_normalized = !exponent_normalized[9] && (exponent_normalized[8:0] >= 9'd255);
+    assign overflow_carried = !exponent_carried[9] && (exponent_carried[8:0] >= 9'd255);
+    assign exponent_final = round_carry ? exponent_carried : exponent_normalized;
 
     // A tiny result only comes from cancellation, which is exact, so it is flushed before rounding.
-    assign overflow = !exponent_final[9] && (exponent_final[8:0] >= 9'd255);
+    assign overflow = round_carry ? overflow_carried : overflow_normalized;
     assign underflow = exponent_normalized[9] || (exponent_normalized[8:0] == 9'd0);
 
     // RESULT
