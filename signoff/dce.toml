@@ -3,9 +3,12 @@
 include = "signoff/dce.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "6_final"   # -D stage=3_place judges the placed layout
+
 [files]
 synth = "build/flow/results/asap7/dce/base/1_2_yosys.v"
-def = "build/flow/results/asap7/dce/base/6_final.def"
+def = "build/flow/results/asap7/dce/base/$stage.def"
 gds = "build/flow/results/asap7/dce/base/6_final.gds"
 
 [[macro]]
@@ -25,3 +28,71 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "every APB access completes in its first access cycle, so PREADY is tied high"
+
+[[allow]]
+what = "constant_output"
+names = ["exp_header[15]"]
+reason = "spare expert-out header bit, specified to read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has writable bits above bit 28"
+
+[[allow]]
+what = "unread_input"
+names = ["tok_route[28]", "tok_route[29]", "tok_route[30]", "tok_route[31]", "tok_route[32]", "tok_route[33]", "tok_route[34]", "tok_route[35]", "tok_route[36]", "tok_route[37]", "tok_route[38]", "tok_route[39]", "tok_route[40]", "tok_route[41]", "tok_route[42]", "tok_route[43]", "tok_route[44]", "tok_route[45]", "tok_route[46]", "tok_route[47]", "tok_route[48]", "tok_route[49]", "tok_route[50]", "tok_route[51]", "tok_route[52]", "tok_route[53]", "tok_route[54]", "tok_route[55]", "tok_route[56]", "tok_route[57]", "tok_route[58]", "tok_route[59]", "tok_route[60]", "tok_route[61]", "tok_route[62]", "tok_route[63]"]
+reason = "spare token-in route bits, ignored as specified"
+
+[[allow]]
+what = "unread_input"
+names = ["rcv_header[20]", "rcv_header[21]", "rcv_header[22]", "rcv_header[23]", "rcv_header[24]", "rcv_header[25]", "rcv_header[26]", "rcv_header[27]", "rcv_header[28]", "rcv_header[29]", "rcv_header[30]", "rcv_header[31]"]
+reason = "spare receive-in header bits, ignored as specified"
+
+[[allow]]
+what = "unread_input"
+names = ["ret_header[26]", "ret_header[27]", "ret_header[28]", "ret_header[29]", "ret_header[30]", "ret_header[31]"]
+reason = "spare return-in header bits, ignored as specified"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously into the first stage only and released through three more clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first_stage"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously into the first stage only and released through three more pclk stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.enable", "u_core_control.idle_report", "u_event_crossing.apb_reset_notice_n", "u_event_crossing.core_reset_notice_n", "u_event_crossing.u_apb_reset_sync.sync_out", "u_event_crossing.u_core_reset_sync.sync_out", "u_event_crossing.u_sink.acknowledge", "u_event_crossing.u_source.request"]
+reason = "engine enables to clk, idle status to pclk, reset notices and their echoes, and the event request and acknowledge, each a level held until the far side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_crossing.u_source.sequence_errors_held", "u_event_crossing.u_source.protocol_errors_held"]
+to = ["u_event_crossing.u_sink.sequence_errors", "u_event_crossing.u_sink.protocol_errors"]
+reason = "error counts held stable from the request until its acknowledge, and captured on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.slot_base", "u_apb_regs.expert_map", "u_apb_regs.device_id", "u_apb_regs.active_devices"]
+to = ["u_core_control.receive_slot_base", "u_core_control.dispatch_expert_map", "u_core_control.dispatch_device_id", "u_core_control.dispatch_active_devices", "u_core_control.receive_active_devices"]
+reason = "configuration copied into clk only on the synchronised rise of an engine's enable, and refused for writes while the enable is set or the engine is busy"
