@@ -36,6 +36,8 @@ module dce_combine #(
     logic                     capture_valid;
     logic [15:0][31:0]        capture_product;
     logic [4:0]               capture_token;
+    logic [31:0]              capture_line_select; // one-hot token for the line-valid array
+    logic [31:0]              capture_row_select;  // one-hot token for the row state
     logic [2:0]               capture_index;
     logic [1:0]               capture_count;       // contributions of the row minus one
     logic                     capture_taken;
@@ -62,7 +64,10 @@ module dce_combine #(
     logic [31:0][4:0]  beats_done;
     logic [31:0][1:0]  row_count;
     logic [31:0]       leaving;
+    logic [15:0]       token_line_valid;
     logic [4:0]        token_beats_done;
+    logic [1:0]        token_held_count;
+    logic              token_leaving;
     logic [1:0]        token_row_count;
     logic              row_complete;
 
@@ -163,6 +168,8 @@ module dce_combine #(
 
     always_ff @(posedge capture_clk) begin
         capture_token <= beat[276:272];
+        capture_line_select <= 32'd1 << beat[276:272];
+        capture_row_select <= 32'd1 << beat[276:272];
         capture_index <= beat[279:277];
         capture_count <= beat[281:280];
     end
@@ -196,7 +203,7 @@ module dce_combine #(
     assign decode_line = {capture_index, step[STEP_BITS-1]};
     assign decode_bank = decode_line[2:0] + capture_token[2:0];
     assign decode_address = {capture_token, decode_line[3]};
-    assign decode_first_update = !line_valid[capture_token][decode_line];
+    assign decode_first_update = !token_line_valid[decode_line];
 
     // HAZARD CHECK
     // A line stays in flight from its read issue to its bank write, so a second update waits here.
@@ -207,16 +214,31 @@ module dce_combine #(
     // The write-back owns its bank at a fixed cycle, so a read of the same bank waits one cycle.
     assign decode_write_conflict = !decode_first_update && write_bank_select[decode_bank];
 
-    assign decode_blocked = step_first_pass && (decode_in_flight || leaving[capture_token] || decode_write_conflict);
+    assign decode_blocked = step_first_pass && (decode_in_flight || token_leaving || decode_write_conflict);
     assign decode_issue = capture_valid && !decode_blocked;
     assign lane_read = decode_issue && step_first_pass && !decode_first_update;
     assign capture_taken = decode_issue && step_last;
     assign decode_bank_select = decode_first_update ? 8'h00 : (8'h01 << decode_bank);
 
+    // TOKEN STATE READ
+    // The token is held one-hot beside its binary form, so each select bit reads only its own
+    // token's entries and the arrays need no multiplexer tree behind the capture register.
+    always_comb begin
+        token_line_valid = '0;
+        token_beats_done = '0;
+        token_held_count = '0;
+        token_leaving = 1'b0;
+        for (int t = 0; t < 32; t++) begin
+            token_line_valid = token_line_valid | (line_valid[t] & {16{capture_line_select[t]}});
+            token_beats_done = token_beats_done | (beats_done[t] & {5{capture_row_select[t]}});
+            token_held_count = token_held_count | (row_count[t] & {2{capture_row_select[t]}});
+            token_leaving = token_leaving | (leaving[t] && capture_row_select[t]);
+        end
+    end
+
     // ROW TRACKING
     // The count of contributions comes from the row's first beat, and a full row blocks its token until it has left.
-    assign token_beats_done = beats_done[capture_token];
-    assign token_row_count = (token_beats_done == 5'd0) ? capture_count : row_count[capture_token];
+    assign token_row_count = (token_beats_done == 5'd0) ? capture_count : token_held_count;
     assign row_complete = (token_beats_done == {token_row_count, 3'b111});
 
     always_ff @(posedge clk) begin
@@ -224,21 +246,25 @@ module dce_combine #(
             beats_done <= '0;
             leaving <= '0;
         end else begin
-            if (capture_taken) begin
-                beats_done[capture_token] <= row_complete ? 5'd0 : token_beats_done + 5'd1;
-            end
-            if (readout_row_done) begin
-                leaving[readout_row_done_token] <= 1'b0;
-            end
-            if (capture_taken && row_complete) begin
-                leaving[capture_token] <= 1'b1;
+            for (int t = 0; t < 32; t++) begin
+                if (capture_taken && capture_row_select[t]) begin
+                    beats_done[t] <= row_complete ? 5'd0 : token_beats_done + 5'd1;
+                end
+                if (readout_row_done && (readout_row_done_token == 5'(t))) begin
+                    leaving[t] <= 1'b0;
+                end
+                if (capture_taken && row_complete && capture_row_select[t]) begin
+                    leaving[t] <= 1'b1;
+                end
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (capture_taken) begin
-            row_count[capture_token] <= token_row_count;
+        for (int t = 0; t < 32; t++) begin
+            if (capture_taken && capture_row_select[t]) begin
+                row_count[t] <= token_row_count;
+            end
         end
     end
 
@@ -247,11 +273,13 @@ module dce_combine #(
         if (!reset_state_n) begin
             line_valid <= '0;
         end else begin
-            if (readout_start) begin
-                line_valid[readout_start_token] <= 16'h0000;
-            end
-            if (decode_issue && step_first_pass) begin
-                line_valid[capture_token][decode_line] <= 1'b1;
+            for (int t = 0; t < 32; t++) begin
+                if (readout_start && (readout_start_token == 5'(t))) begin
+                    line_valid[t] <= 16'h0000;
+                end
+                if (decode_issue && step_first_pass && capture_line_select[t]) begin
+                    line_valid[t][decode_line] <= 1'b1;
+                end
             end
         end
     end
