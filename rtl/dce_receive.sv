@@ -27,14 +27,15 @@ module dce_receive (
     output logic         protocol_error
 );
 
-    localparam int SLICES = 10;               // receive-in skid slices, the last one 8 bits
+    localparam int WIDTH = 320;               // data, scale, header and three more copies of the scale
+    localparam int SLICES = 10;
     localparam int HEADER_SLICE = 8;          // bits 287:256, the scale and the header's low bits
 
     logic         beat_valid;
-    logic [295:0] beat_in;
-    logic [295:0] beat;
+    logic [WIDTH-1:0] beat_in;
+    logic [WIDTH-1:0] beat;
     logic [255:0] beat_data;
-    logic [7:0]   beat_scale;
+    logic [31:0]  beat_scale;
     logic [31:0]  beat_header;
     logic [1:0]   sram_write;
     logic [5:0]   write_row;
@@ -43,7 +44,7 @@ module dce_receive (
     logic         update_buffer;
     logic [3:0]   update_slot;
     logic [1:0]   update_beat;
-    logic [7:0]   update_scale;
+    logic [31:0]  update_scale;
     logic [6:0]   update_entry;
     logic [127:0] used;
     logic [1:0]   complete;
@@ -71,17 +72,17 @@ module dce_receive (
     // The write stage never stalls, so the skid buffer drains every cycle. It is cut into
     // slices of 32 bits, each with a count of its own, so that no select or enable drives
     // more than 32 flops. Their handshake flops stay equal, and the header slice gives them.
-    assign beat_in = {rcv_header, rcv_scale, rcv_data};
+    // The scale is held four times, because each copy is written to 32 rows of the scale array.
+    assign beat_in = {{3{rcv_scale}}, rcv_header, rcv_scale, rcv_data};
 
     for (genvar s = 0; s < SLICES; s++) begin : g_receive_in
         localparam int LOW = 32 * s;
-        localparam int SIZE = (296 - LOW < 32) ? 296 - LOW : 32;
 
         logic slice_ready;
         logic slice_valid;
 
         dce_skid_register #(
-            .WIDTH (SIZE)
+            .WIDTH (32)
         ) u_receive_in (
             .clk           (clk),
             .reset_ready_n (reset_ready_n),
@@ -89,10 +90,10 @@ module dce_receive (
             .accept        (run),
             .in_valid      (rcv_valid),
             .in_ready      (slice_ready),
-            .in_data       (beat_in[LOW +: SIZE]),
+            .in_data       (beat_in[LOW +: 32]),
             .out_valid     (slice_valid),
             .out_ready     (1'b1),
-            .out_data      (beat[LOW +: SIZE])
+            .out_data      (beat[LOW +: 32])
         );
 
         if (s == HEADER_SLICE) begin : g_handshake
@@ -102,7 +103,7 @@ module dce_receive (
     end
 
     assign beat_data = beat[255:0];
-    assign beat_scale = beat[263:256];
+    assign beat_scale = {beat[319:296], beat[263:256]};
     assign beat_header = beat[295:264];
 
     // WRITE STAGE

@@ -6,7 +6,7 @@ module dce_receive_scale_array (
     input  logic        write_buffer,
     input  logic [3:0]  write_slot,    // {sender, slot}
     input  logic [1:0]  write_beat,
-    input  logic [7:0]  write_scale,
+    input  logic [31:0] write_scale,   // four copies, one for each 32 rows
     input  logic [31:0] read_match,    // one-hot {buffer, sender, slot}
     output logic [31:0] read_scales    // beat b at [8b+7:8b]
 );
@@ -26,7 +26,7 @@ module dce_receive_scale_array (
         );
 
         always_ff @(posedge row_clk) begin
-            scale <= write_scale;
+            scale <= write_scale[8 * (row / 32) +: 8];
         end
 
         assign scales[8 * row +: 8] = scale;

@@ -7,7 +7,7 @@ module dce_receive_write (
     input  logic [7:0]   active_devices,
     input  logic         beat_valid,
     input  logic [31:0]  header,
-    input  logic [7:0]   scale,
+    input  logic [31:0]  scale,               // four copies, one for each 32 rows
     input  logic         drain_start,
     input  logic         drain_start_buffer,
     input  logic         drain_end,
@@ -19,7 +19,7 @@ module dce_receive_write (
     output logic         update_buffer,
     output logic [3:0]   update_slot,         // {sender, slot}
     output logic [1:0]   update_beat,
-    output logic [7:0]   update_scale,
+    output logic [31:0]  update_scale,
     output logic [6:0]   update_entry,        // {count, token slot}
     output logic [127:0] used,                // bit 64 buffer + 16 expert + slot
     output logic [1:0]   complete,            // all flags in, drain not started
