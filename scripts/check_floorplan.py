@@ -450,11 +450,13 @@ def check_chains(design, masters, chain_path):
 
     problems = []
     lengths = []
+    domain_lengths = {}
     chained = set()
     for chain in chains:
         index, flops = chain["index"], chain["flops"]
         label = f"chain {index}"
         lengths.append(len(flops))
+        domain_lengths.setdefault(chain["domain"], []).append(len(flops))
         if len(flops) != chain["length"]:
             problems.append(f"{label} lists {len(flops)} flops, its header {chain['length']}")
         missing = [flop for flop in flops if flop not in scan_flops]
@@ -514,11 +516,19 @@ def check_chains(design, masters, chain_path):
     record("scan enable tree", widest <= ENABLE_FANOUT,
            f"{len(scan_flops)} SE pins on {len(enable_nets)} nets, at most {widest} on one, limit {ENABLE_FANOUT}")
 
+    # A chain holds one clock domain, so the APB chain is as short as its domain. Chains are held
+    # within a domain, and the longest, which sets the shift time, against an even share of all flops.
     if lengths:
-        spread = (max(lengths) - min(lengths)) / max(lengths)
-        record("scan balance", spread <= CHAIN_SPREAD,
-               f"{min(lengths)} to {max(lengths)} flops, spread {100 * spread:.1f}% of the longest, "
-               f"limit {100 * CHAIN_SPREAD:.0f}%")
+        even_share = -(-sum(lengths) // CHAIN_COUNT)
+        details = []
+        balanced = max(lengths) <= (1 + CHAIN_SPREAD) * even_share
+        for domain in sorted(domain_lengths):
+            counts = domain_lengths[domain]
+            spread = (max(counts) - min(counts)) / max(counts)
+            balanced = balanced and spread <= CHAIN_SPREAD
+            details.append(f"{domain} {len(counts)} chains of {min(counts)} to {max(counts)} flops, spread {100 * spread:.1f}%")
+        details.append(f"longest {max(lengths)} against an even share of {even_share}")
+        record("scan balance", balanced, ", ".join(details) + f", limit {100 * CHAIN_SPREAD:.0f}%")
 
 
 def main():
