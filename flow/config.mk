@@ -38,3 +38,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DCE_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(DCE_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(DCE_ROOT)/flow/cts_finish.tcl
+export DCE_SDC_FILE = $(SDC_FILE)
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 60 -sink_clustering_enable -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_ADVANCE = 40
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# DETAILED ROUTE
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(DCE_ROOT)/flow/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(DCE_ROOT)/flow/final_timing.tcl

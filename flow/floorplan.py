@@ -8,6 +8,7 @@ TARGET_UTILIZATION = 0.52
 ASPECT = 2.0                 # height over width
 CORE_MARGIN = 2.16           # a whole number of rows (0.27) and of M4 tracks (0.048)
 HALO = 2.0                   # rows are cut this far round each macro
+MACRO_GAP = 2.16             # between stacked macros, a whole number of rows and of M4 tracks
 CHANNEL_SHARE = 2.0 / 3.0    # of the width left beside the two macro columns
 ROW_MINIMUM = 14.0           # shorter rows beside a macro get no tap
 NORTH_BAND_MINIMUM = 5.4     # configuration logic under the APB pins
@@ -122,7 +123,8 @@ def plan(width, macro_width, macro_height, rows):
     east_x = core[2] - macro_width
     west_x = snap(east_x - channel - macro_width, SITE_WIDTH)
     base_y = snap_up(core[1], M4_PITCH)
-    top_y = base_y + rows * macro_height
+    # A pin at the top of an SRAM can only be reached with room below the macro above it.
+    top_y = base_y + rows * macro_height + (rows - 1) * MACRO_GAP
     columns = [(west_x, base_y, west_x + macro_width, top_y), (east_x, base_y, core[2], top_y)]
     blocked = sum(area(clipped((c[0] - HALO, c[1] - HALO, c[2] + HALO, c[3] + HALO), core)) for c in columns)
     return {
@@ -167,7 +169,7 @@ def macro_places(macros, layout, macro_height):
             raise SystemExit(f"floorplan: no place for macro {name}")
         x = layout["west_x"] if column == 0 else layout["east_x"]
         orientation = "MY" if column == 0 else "R0"
-        places.append((name, x, layout["base_y"] + row * macro_height, orientation))
+        places.append((name, x, layout["base_y"] + row * (macro_height + MACRO_GAP), orientation))
     return places
 
 

@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+
+# The default via arrays of the stacks from M5 to M8 put V6 cuts 34 nm apart, and the rule wants 45.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 # The default via arrays between the two top straps break the cut spacing rule.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -25,4 +27,4 @@ set sram_masters [lsort -unique [lmap macro [find_macros] {[$macro getMaster] ge
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
