@@ -46,7 +46,7 @@ module dce_receive_drain (
     logic [3:0]   batch_row;
     logic [1:0]   beat;
     logic         batch_done;
-    logic         match_buffer;               // copy of drain_buffer for the table selects
+    logic [3:0]   match_buffer;               // copies of drain_buffer, each for four slots of the table selects
     logic [15:0]  match;
     logic         last_slot;
     logic [7:0]   sender_match;
@@ -141,7 +141,10 @@ module dce_receive_drain (
     end
 
     assign last_slot = (batch_row == batch_last_place[4 * expert[0] +: 4]);
-    assign read_match = {match & {16{match_buffer}}, match & {16{!match_buffer}}};
+    for (genvar s = 0; s < 16; s++) begin : g_read_match
+        assign read_match[s] = match[s] && !match_buffer[s / 4];
+        assign read_match[16 + s] = match[s] && match_buffer[s / 4];
+    end
 
     for (genvar d = 0; d < 8; d++) begin : g_sender
         assign sender_match[d] = match[2 * d] || match[2 * d + 1];
@@ -187,7 +190,7 @@ module dce_receive_drain (
         if (!reset_state_n) begin
             drain_active <= 1'b0;
             drain_buffer <= 1'b0;
-            match_buffer <= 1'b0;
+            match_buffer <= 4'b0000;
             batch_done <= 1'b0;
             batch_row <= '0;
             beat <= '0;
@@ -197,7 +200,7 @@ module dce_receive_drain (
         end else if (drain_start) begin
             drain_active <= 1'b1;
             drain_buffer <= drain_start_buffer;
-            match_buffer <= drain_start_buffer;
+            match_buffer <= {4{drain_start_buffer}};
             batch_done <= !(|start_nonempty);
             batch_row <= '0;
             beat <= '0;
