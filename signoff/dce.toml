@@ -29,6 +29,57 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# PORT BUDGETS
+# The specification budgets the functional ports in the functional mode. The scan ports get the
+# tester's budget in both modes, and the functional ports keep their budgets while the chains shift.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["tok_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["dsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["rcv_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["exp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["ret_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["cmb_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["apb_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
