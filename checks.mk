@@ -3,3 +3,8 @@
 # CI
 ci:
 	MAKE="$(MAKE)" scripts/ci.sh
+
+# POST-ROUTE CHECKS
+# The project's own checks of the routed design, beside the sign-off command.
+checks:
+	RESULTS="$(RESULTS)" FLOORPLAN_DIR="$(FLOORPLAN_DIR)" scripts/checks.sh

@@ -12,30 +12,8 @@ steps=(function model place def equivalence early floorplan xcheck scan_shift)
 mkdir -p "$logs"
 rm -f "$logs"/*.status "$logs"/*.log
 
-# STEP RUNNER
-# step NAME NEEDED LIMIT COMMAND..: runs COMMAND under a time limit once the step NEEDED has passed.
-step() {
-    local name=$1 needed=$2 limit=$3
-    shift 3
-    local log=$logs/$name.log start=$SECONDS status=0
-    if [ "$needed" != - ] && ! grep -q "^pass" "$logs/$needed.status" 2>/dev/null; then
-        echo "fail 0 not run, because $needed did not pass" > "$logs/$name.status"
-        echo "ci: $name FAIL, not run because $needed did not pass"
-        return 1
-    fi
-    timeout "$limit" "$@" > "$log" 2>&1 || status=$?
-    local seconds=$((SECONDS - start))
-    if [ $status -eq 0 ]; then
-        echo "pass $seconds" > "$logs/$name.status"
-        echo "ci: $name pass in $seconds s"
-    else
-        [ $status -eq 124 ] && echo "ci: $name stopped after $limit s" >> "$log"
-        echo "fail $seconds exit $status" > "$logs/$name.status"
-        echo "ci: $name FAIL (exit $status) in $seconds s, last lines of $log:"
-        tail -15 "$log" | sed 's/^/    /'
-        return 1
-    fi
-}
+source "$root/scripts/steps.sh"
+runner=ci
 
 # A sign-off run passes on exit 0 with its verdict line, which a crash would not print.
 signoff_run() {
@@ -67,19 +45,4 @@ step model - 300 python3 model/test_model.py &
 wait
 
 # SUMMARY
-passed=0
-failed=0
-for name in "${steps[@]}"; do
-    if [ ! -f "$logs/$name.status" ]; then
-        echo "fail 0 no result" > "$logs/$name.status"
-    fi
-    read -r verdict seconds rest < "$logs/$name.status"
-    printf "%-12s %-5s %5s s  %s\n" "$name" "$verdict" "$seconds" "$rest"
-    if [ "$verdict" = pass ]; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-    fi
-done
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary "${steps[@]}"

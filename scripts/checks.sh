@@ -1,0 +1,39 @@
+#!/bin/bash
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+results=${RESULTS:-$root/build/flow/results/asap7/dce/base}
+floorplan_dir=${FLOORPLAN_DIR:-$root/build/flow/floorplan}
+logs=$root/build/checks-logs
+steps=(latency stages routed floorplan scan_shift xcheck)
+
+mkdir -p "$logs"
+rm -f "$logs"/*.status "$logs"/*.log
+
+source "$root/scripts/steps.sh"
+runner=checks
+
+# ROUTED DESIGN
+for input in 6_final.def 6_final.spef 6_final.odb scan_chains.txt; do
+    [ -s "$results/$input" ] || echo "checks: missing $results/$input, so the steps that read it fail"
+done
+
+# Timing and the scan shift are the long steps, so they start first.
+step stages - 2400 python3 scripts/check_stages.py --def "$results/6_final.def" --spef "$results/6_final.spef" \
+    --work "$root/build/checks-stages" &
+step scan_shift - 2400 tools/scan_shift.sh "$results/6_final.odb" "$results/scan_chains.txt" "$root/build/checks-scan" &
+step latency - 1800 python3 scripts/check_latency.py --work "$root/build/checks-latency" &
+step routed - 900 python3 scripts/check_routed.py --def "$results/6_final.def" --settings flow/config.mk \
+    --settings "$floorplan_dir/floorplan.mk" &
+step floorplan - 900 env FLOORPLAN_DIR="$floorplan_dir" tools/check_floorplan.sh "$results" "$results/scan_chains.txt" \
+    "$root/build/checks-floorplan" &
+step xcheck - 1200 tools/xcheck.sh "$results/6_final.odb" "$root/build/checks-xcheck" &
+wait
+
+# SUMMARY
+for name in "${steps[@]}"; do
+    grep -hE "^(PASS|FAIL|MISS) |^ +[a-z-]+ .* (pass|MISS|not judged)|^(combine|dispatch) latency|insertion delay|^SCAN PASS|^XCHECK PASS" \
+        "$logs/$name.log" 2>/dev/null | sed "s/^/$name: /"
+done
+summary "${steps[@]}"
