@@ -127,8 +127,10 @@ module dce_apb_regs (
             end
             default: begin
                 if (word[9:3] == WORD_EXPERT_MAP) begin
-                    for (int j = 0; j < 4; j++) begin
-                        read_value[8*j +: 5] = expert_map[5*(4*map_index+j) +: 5];
+                    for (int e = 0; e < 32; e++) begin
+                        if (map_index == 3'(e / 4)) begin
+                            read_value[8*(e%4) +: 5] = expert_map[5*e +: 5];
+                        end
                     end
                     refused = enable[0] || !engine_idle[0];
                 end else begin
@@ -185,14 +187,18 @@ module dce_apb_regs (
         end
     end
 
+    // Every entry has a constant position, and the word index only enables its write, because
+    // a part select at a variable position was read differently by the tools.
     always_ff @(posedge pclk) begin
         if (!reset_state_n) begin
             for (int e = 0; e < 32; e++) begin
                 expert_map[5*e +: 5] <= 5'(e);
             end
         end else if (write && word[9:3] == WORD_EXPERT_MAP) begin
-            for (int j = 0; j < 4; j++) begin
-                expert_map[5*(4*map_index+j) +: 5] <= apb_pwdata[8*j +: 5];
+            for (int e = 0; e < 32; e++) begin
+                if (map_index == 3'(e / 4)) begin
+                    expert_map[5*e +: 5] <= apb_pwdata[8*(e%4) +: 5];
+                end
             end
         end
     end
