@@ -303,6 +303,10 @@ drained: for each local expert 0 to 3 in turn, every used slot of that expert in
 (the prefix sum over the 16-slot bitmap gives each slot's place in the batch), beats 0 to 3. When the drain ends, the
 flags and bitmap are cleared, the buffer is free, and receive asks dispatch to send a release of it.
 
+Buffers drain in the order of their rounds, so a buffer that completes while the other is complete or draining waits
+for it. This order holds for senders that reuse a buffer only after its release. A sender that writes a buffer again
+before the release has come back to it can have that buffer drained first.
+
 A release (type 2) from device ``d`` for buffer ``b`` gives dispatch back its right to open a round on ``b`` at ``d``.
 A release for a buffer that is already free at ``d`` changes nothing.
 
@@ -467,7 +471,9 @@ An engine starts when its synchronized enable rises after it was seen low since 
 falls, it stops at a boundary and its input ready falls:
 
 - dispatch finishes the chunk that it has started, then holds ``tok_ready`` low;
-- receive holds ``rcv_ready`` low at once and finishes a drain that has begun;
+- receive holds ``rcv_ready`` low at once, but its drain goes on: a buffer that is complete, or that the rows and
+  flags already accepted complete, is still drained to expert-out, and its release is still sent on dispatch-out,
+  also when dispatch is stopped;
 - combine holds ``ret_ready`` low at once, and finishes the updates and rows already accepted.
 
 Messages already accepted always leave. An engine is idle when it is stopped and holds no beat.
@@ -502,7 +508,7 @@ fourth edge after it rises. A read in that time returns the defaults, and a writ
      - finished and sent
    * - slot buffers, flags, credits
      - cleared, both buffers free
-     - kept; a drain that has begun finishes
+     - kept; complete buffers still drain and are released
    * - readies
      - low from the first edge of the reset
      - fall at the next boundary, as for a disable
