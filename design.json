@@ -79,7 +79,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_phases",
-      "+test=registers"
+      "+test=registers",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",

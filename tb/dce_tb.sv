@@ -14,6 +14,7 @@ module dce_tb;
     localparam logic [11:0] SLOT_BASE = 12'h020;
     localparam logic [11:0] EXPERT_MAP = 12'h040;
     localparam logic [31:0] WAIT_FOR_RELEASE = 32'h8000_0000;
+    localparam real         APB_SKEW_NS = 0.2;
 
     // PORTS
     logic         clk;
@@ -143,7 +144,6 @@ module dce_tb;
 
     bit          hold_valids_high;
     bit          reset_window;
-    bit          accept_forbidden;
     int          edges_since_fall;
     bit          token_presenting;
     int          source_expected_beat;
@@ -175,6 +175,16 @@ module dce_tb;
     int          checked_releases;
     int          checked_expert;
     int          checked_combine;
+    int          round_end_messages;
+    int          markers_accepted;
+
+    bit          judge_window;
+    bit          readies_must_be_low;
+    int          resets_in_transfer;
+
+    bit          route_expert_rows;
+    int          rows_for_device [8];
+    logic [15:0] expert_headers [$];
 
     int          latency;
     int          latency_low;
@@ -294,9 +304,7 @@ module dce_tb;
             end else begin
                 source_expected_beat = (int'(tok_route[26:25]) == source_expected_beat) ? (source_expected_beat + 1) % 4 : 0;
             end
-            if (accept_forbidden) begin
-                fail("token-in accepted a beat while dispatch should be stopped");
-            end else if (reset_window) begin
+            if (reset_window) begin
                 if (edges_since_fall >= 4) begin
                     fail("token-in accepted a beat in reset");
                 end
@@ -330,6 +338,9 @@ module dce_tb;
     function automatic void token_accepted(logic [63:0] route, logic [511:0] data);
         int expected_beat;
         expected_beat = dispatch_model.expected_beat;
+        if (route[27]) begin
+            markers_accepted++;
+        end
         if (!dispatch_model.accept(data, route, cycle)) begin
             if (!route[27] && expected_beat != 0 && !dispatch_model.discarding) begin
                 release_check_relaxed = 1'b1;
@@ -342,9 +353,7 @@ module dce_tb;
         logic [295:0] write;
         logic         buffer;
         if (rcv_valid && rcv_ready) begin
-            if (accept_forbidden) begin
-                fail("receive-in accepted a write while receive should be stopped");
-            end else if (reset_window) begin
+            if (reset_window) begin
                 if (edges_since_fall >= 4) begin
                     fail("receive-in accepted a write in reset");
                 end
@@ -396,9 +405,7 @@ module dce_tb;
     always @(posedge clk) begin
         logic [287:0] beat;
         if (ret_valid && ret_ready) begin
-            if (accept_forbidden) begin
-                fail("return-in accepted a beat while combine should be stopped");
-            end else if (reset_window) begin
+            if (reset_window) begin
                 if (edges_since_fall >= 4) begin
                     fail("return-in accepted a beat in reset");
                 end
@@ -439,7 +446,7 @@ module dce_tb;
         if (!dsp_ready) begin
             last_dsp_ready_low = cycle;
         end
-        if (dsp_valid && dsp_ready && !reset_window) begin
+        if (dsp_valid && dsp_ready && (!reset_window || judge_window)) begin
             dispatch_seen();
         end
         dsp_ready <= reset_window || hold_valids_high || random_ready.chance(dsp_ready_percent);
@@ -481,6 +488,9 @@ module dce_tb;
         end
         entry = dispatch_model.expected.pop_front();
         checked_dispatch++;
+        if (dsp_header[1:0] == 2'd1) begin
+            round_end_messages++;
+        end
         compared = seen;
         expected = entry.message;
         if (dsp_header[1:0] == 2'd1 || expected[265:264] == 2'd1) begin
@@ -604,7 +614,7 @@ module dce_tb;
     // EXPERT-OUT MONITOR
     always @(posedge clk) begin
         logic [279:0] expected;
-        if (exp_valid && exp_ready && !reset_window) begin
+        if (exp_valid && exp_ready && (!reset_window || judge_window)) begin
             if (receive_model.expected.size() == 0) begin
                 fail($sformatf("expert-out sent an unexpected row %h", exp_header));
             end else begin
@@ -613,6 +623,15 @@ module dce_tb;
                 if ({exp_header, exp_scale, exp_data} !== expected) begin
                     fail($sformatf("expert-out: expected %h %h %h, seen %h %h %h", expected[279:264],
                                    expected[263:256], expected[255:0], exp_header, exp_scale, exp_data));
+                end
+            end
+
+            // the expert returns each row to the device that its sender field names
+            if (route_expert_rows) begin
+                expert_headers.push_back(exp_header);
+                rows_for_device[exp_header[4:2]]++;
+                if (exp_header[4:2] == own_device && exp_header[6:5] == 2'd3) begin
+                    queue_return_row(exp_header[11:7], int'(exp_header[13:12]) + 1, 16'h3F80);
                 end
             end
             if (file_check && receive_file.size() > 0) begin
@@ -629,7 +648,7 @@ module dce_tb;
     // COMBINE-OUT MONITOR
     always @(posedge clk) begin
         logic [271:0] expected;
-        if (cmb_valid && cmb_ready && !reset_window) begin
+        if (cmb_valid && cmb_ready && (!reset_window || judge_window)) begin
             if (combine_model.expected.size() == 0) begin
                 fail($sformatf("combine-out sent an unexpected beat %h", cmb_header));
             end else begin
@@ -653,6 +672,10 @@ module dce_tb;
 
     // RESET CHECKS
     always @(posedge clk) begin
+        if (readies_must_be_low && (tok_ready || rcv_ready || ret_ready || dsp_valid || exp_valid || cmb_valid)) begin
+            fail($sformatf("port active after a core reset before the enables were cleared and set: %b%b%b %b%b%b",
+                           tok_ready, rcv_ready, ret_ready, dsp_valid, exp_valid, cmb_valid));
+        end
         if (reset_window) begin
             edges_since_fall++;
             if (edges_since_fall >= 4) begin
@@ -669,6 +692,8 @@ module dce_tb;
     end
 
     // APB
+    // The bench drives and samples APB a little after each pclk edge, so the order of its own processes
+    // and the registers' processes at the edge does not matter.
     task automatic apb_access(bit write, logic [11:0] address, logic [31:0] write_data, output logic [31:0] read_data,
                               output logic error);
         while (apb_busy) begin
@@ -676,23 +701,76 @@ module dce_tb;
         end
         apb_busy = 1'b1;
         @(posedge pclk);
-        apb_psel <= 1'b1;
-        apb_penable <= 1'b0;
-        apb_pwrite <= write;
-        apb_paddr <= address;
-        apb_pwdata <= write_data;
+        #(APB_SKEW_NS);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = address;
+        apb_pwdata = write_data;
         @(posedge pclk);
-        apb_penable <= 1'b1;
-        @(posedge pclk);
+        #(APB_SKEW_NS);
+        apb_penable = 1'b1;
         if (!apb_pready) begin
             fail("apb_pready is low");
         end
         read_data = apb_prdata;
         error = apb_pslverr;
-        apb_psel <= 1'b0;
-        apb_penable <= 1'b0;
-        apb_pwrite <= 1'b0;
+        @(posedge pclk);
+        #(APB_SKEW_NS);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
         apb_busy = 1'b0;
+    endtask
+
+    // One write transfer from shortly after the current pclk edge to shortly after the edge that ends it.
+    task automatic apb_write_transfer(logic [11:0] address, logic [31:0] value, output logic error);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b1;
+        apb_paddr = address;
+        apb_pwdata = value;
+        @(posedge pclk);
+        #(APB_SKEW_NS);
+        apb_penable = 1'b1;
+        error = apb_pslverr;
+        @(posedge pclk);
+        #(APB_SKEW_NS);
+    endtask
+
+    // Two or three writes in back-to-back transfers, each setup phase in the cycle after the access phase before.
+    // Only the last write may be refused.
+    task automatic apb_pair(logic [11:0] first_address, logic [31:0] first_value, logic [11:0] second_address,
+                            logic [31:0] second_value, bit last_refused, logic [11:0] third_address = 12'hFFF,
+                            logic [31:0] third_value = 32'd0);
+        logic first_error;
+        logic second_error;
+        logic third_error;
+        while (apb_busy) begin
+            @(posedge pclk);
+        end
+        apb_busy = 1'b1;
+        @(posedge pclk);
+        #(APB_SKEW_NS);
+        apb_write_transfer(first_address, first_value, first_error);
+        apb_write_transfer(second_address, second_value, second_error);
+        third_error = second_error;
+        if (third_address != 12'hFFF) begin
+            apb_write_transfer(third_address, third_value, third_error);
+            if (second_error !== 1'b0) begin
+                fail($sformatf("APB write of %h to %h between two others: pslverr %b", second_value, second_address,
+                               second_error));
+            end
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_busy = 1'b0;
+        if (first_error !== 1'b0 || third_error !== last_refused) begin
+            fail($sformatf("APB writes back to back ending with %h to %h: pslverr %b of the first, %b of the last",
+                           (third_address != 12'hFFF) ? third_value : second_value,
+                           (third_address != 12'hFFF) ? third_address : second_address, first_error, third_error));
+        end
     endtask
 
     task automatic write_register(logic [11:0] address, logic [31:0] value, bit refused = 1'b0);
@@ -971,22 +1049,37 @@ module dce_tb;
         releases_waited[1] = 0;
     endfunction
 
-    // Drops rst_n at a chosen fraction of the clk period with every input valid high, then restarts the engines.
-    task automatic core_reset(real phase, int hold_cycles, logic [2:0] enables);
+    // Drops rst_n at a chosen fraction of the clk period while token-in transfers, then restarts the engines.
+    // With in_traffic the inputs go on with queued traffic and every output transfer before the valids fall is
+    // judged against the models, else every input valid is held high with beats that are never judged.
+    task automatic core_reset(real phase, int hold_cycles, logic [2:0] enables, bit in_traffic = 1'b0);
         logic [31:0] value;
+        int          attempts;
         @(posedge clk);
-        hold_valids_high = 1'b1;
         #(phase * period_ns);
+        attempts = 0;
+        while (!(tok_valid && tok_ready) && attempts < 300) begin
+            @(posedge clk);
+            #(phase * period_ns);
+            attempts++;
+        end
+        if (tok_valid && tok_ready) begin
+            resets_in_transfer++;
+        end
+        hold_valids_high = !in_traffic;
+        judge_window = in_traffic;
         reset_window = 1'b1;
         edges_since_fall = 0;
         rst_n = 1'b0;
         wait_clk(hold_cycles);
         @(negedge clk);
+        hold_valids_high = 1'b1;
+        judge_window = 1'b0;
         clear_traffic();
         #(0.3 * period_ns * phase);
         rst_n = 1'b1;
         reset_window = 1'b0;
-        accept_forbidden = 1'b1;
+        readies_must_be_low = 1'b1;
 
         // first cycles after the reset
         read_register(CTRL, value);
@@ -1000,17 +1093,26 @@ module dce_tb;
         if (irq !== value[2]) begin
             fail($sformatf("irq is %b after a core reset with IRQ_ENABLE %h", irq, value));
         end
+
+        // engines stay stopped, also when the enables are written again without being cleared
         wait_clk(40);
+        write_register(CTRL, {29'd0, enables});
+        wait_clk(40);
+        check_register(STATUS, {29'd0, ~enables}, 32'h7);
+        write_register(CTRL, 32'd0);
+        wait_clk(30);
         hold_valids_high = 1'b0;
         wait_clk(4);
 
         // restart
-        write_register(CTRL, 32'd0);
-        wait_clk(30);
-        accept_forbidden = 1'b0;
         write_register(IRQ_STATUS, 32'h4);
+        readies_must_be_low = 1'b0;
         write_register(CTRL, {29'd0, enables});
         wait_clk(12);
+        if (tok_ready !== enables[0] || rcv_ready !== enables[1] || ret_ready !== enables[2]) begin
+            fail($sformatf("readies %b%b%b after the enables %b were set again", tok_ready, rcv_ready, ret_ready,
+                           enables));
+        end
     endtask
 
     // VECTORS FROM THE PYTHON MODEL
@@ -1292,12 +1394,18 @@ module dce_tb;
     endtask
 
     function automatic void queue_peer_chunk(logic [2:0] sender, logic slot, logic buffer, logic [3:0] mask,
-                                             int scale_base = -1);
+                                             int scale_base = -1, int token_slot = -1, int count = -1);
         logic [4:0] token;
         logic [1:0] count_field;
         logic [7:0] scale;
         token = 5'(random_peer.below(32));
         count_field = 2'(random_peer.below(4));
+        if (token_slot >= 0) begin
+            token = 5'(token_slot);
+        end
+        if (count > 0) begin
+            count_field = 2'(count - 1);
+        end
         for (int beat = 0; beat < 4; beat++) begin
             scale = (scale_base < 0) ? 8'(random_peer.next()) : 8'(scale_base + beat);
             receive_queue.push_back({receive_header(2'd0, sender, slot, buffer, 2'(beat), mask, token, count_field),
@@ -1422,15 +1530,25 @@ module dce_tb;
         check_error_counts();
     endtask
 
+    // Phases near both clock edges included; every other reset falls in real traffic, whose outputs are judged.
     task automatic run_reset_phases();
+        real phases [8];
+        phases = '{0.02, 0.15, 0.3, 0.45, 0.5, 0.65, 0.8, 0.97};
         start_mixed_traffic();
-        for (int phase = 0; phase < 5; phase++) begin
+        for (int i = 0; i < 8; i++) begin
             queue_mixed_traffic();
+            for (int round_count = 0; round_count < 8; round_count++) begin
+                queue_round(2);
+            end
             wait_clk(120 + random_main.below(200));
-            core_reset(0.05 + 0.2 * phase, 5 + phase, 3'b111);
+            core_reset(phases[i], 5 + i % 4, 3'b111, i % 2 == 1);
             if (irq) begin
                 fail("irq stayed high after IRQ_STATUS was cleared");
             end
+        end
+        $display("%0d of 8 core resets fell while token-in transferred", resets_in_transfer);
+        if (resets_in_transfer < 8) begin
+            fail("too few core resets fell while token-in transferred");
         end
         queue_mixed_traffic();
         wait_quiet();
@@ -1480,6 +1598,146 @@ module dce_tb;
         enable_engines(3'b111);
         queue_mixed_traffic();
         wait_quiet();
+        check_error_counts();
+    endtask
+
+    // PROTOCOL RUN
+    task automatic restart_engines(logic [31:0] device, logic [31:0] maps [8]);
+        write_register(CTRL, 32'h0);
+        wait_register(STATUS, 32'h7, 32'h7, 200);
+        configure(device, 24'hFAC688, maps);
+        enable_engines(3'b111);
+    endtask
+
+    task automatic wait_for(string what, ref int counter, input int target, input int cycles);
+        for (int i = 0; i < cycles && counter < target; i++) begin
+            @(posedge clk);
+        end
+        if (counter < target) begin
+            fail($sformatf("%s: %0d of %0d after %0d cycles", what, counter, target, cycles));
+        end
+    endtask
+
+    task automatic run_protocol();
+        logic [31:0] maps [8];
+        int          releases_before;
+        int          chunks_before;
+        int          round_ends_before;
+        int          markers_before;
+        logic [2:0]  senders [$];
+        identity_map(maps);
+
+        // Senders 2 and 6 and the own device 1 send token slot 5 to local expert 0 in one round. Every row
+        // leaves with its own sender field, and only the own device's row comes back to return-in.
+        configure(32'h0000_4601, 24'hFAC688, maps);
+        peer_flags = 1'b0;
+        peer_releases = 1'b0;
+        peer_data = 1'b0;
+        enable_engines(3'b111);
+        route_expert_rows = 1'b1;
+        queue_peer_chunk(3'd6, 1'b0, 1'b0, 4'b0001, -1, 5, 1);
+        queue_peer_chunk(3'd2, 1'b0, 1'b0, 4'b0001, -1, 5, 1);
+        queue_peer_chunk(3'd1, 1'b1, 1'b0, 4'b0001, -1, 5, 1);
+        queue_flag(3'd6, 1'b0);
+        queue_flag(3'd2, 1'b0);
+        queue_flag(3'd1, 1'b0);
+        wait_quiet();
+        route_expert_rows = 1'b0;
+        foreach (expert_headers[i]) begin
+            if (expert_headers[i][11:7] != 5'd5 || expert_headers[i][1:0] != 2'd0) begin
+                fail($sformatf("expert-out row %0d has header %h, expected token slot 5 at expert 0", i,
+                               expert_headers[i]));
+            end
+            if (expert_headers[i][6:5] == 2'd0) begin
+                senders.push_back(expert_headers[i][4:2]);
+            end
+        end
+        if (senders.size() != 3 || senders[0] != 3'd1 || senders[1] != 3'd2 || senders[2] != 3'd6) begin
+            fail($sformatf("expert-out rows of token slot 5 came from senders %p, expected 1, 2, 6", senders));
+        end
+        expect_equal("beats returned to device 2", rows_for_device[2], 4);
+        expect_equal("beats returned to device 6", rows_for_device[6], 4);
+        expect_equal("beats returned to the own device", rows_for_device[1], 4);
+        expect_equal("combine beats of the own token", checked_combine, 8);
+
+        // Peers fill both buffers of device 0 while its token-in holds the chunk that opens round 2 on
+        // buffer 0. Both releases must still leave on dispatch-out, and the chunk waits for the peers.
+        core_reset(0.5, 6, 3'b111);
+        restart_engines(32'h0000_0B00, maps);
+        releases_before = checked_releases;
+        chunks_before = chunk_messages;
+        queue_chunk({5'd20, 5'd13, 5'd5, 5'd0}, 5'd3);
+        queue_marker();
+        queue_chunk({5'd14, 5'd6, 5'd2, 5'd1}, 5'd4);
+        queue_marker();
+        queue_chunk({5'd15, 5'd7, 5'd3, 5'd2}, 5'd7);
+        queue_peer_chunk(3'd1, 1'b0, 1'b0, 4'b0011);
+        queue_peer_chunk(3'd3, 1'b0, 1'b0, 4'b1100);
+        queue_peer_chunk(3'd1, 1'b0, 1'b1, 4'b0101);
+        queue_flag(3'd1, 1'b0);
+        queue_peer_chunk(3'd3, 1'b1, 1'b1, 4'b1010);
+        queue_flag(3'd3, 1'b0);
+        queue_flag(3'd1, 1'b1);
+        queue_flag(3'd3, 1'b1);
+        wait_for("releases sent while a round-opening chunk waits at token-in", checked_releases,
+                 releases_before + 2, 600);
+        expect_equal("chunk beats before the peers released buffer 0", chunk_messages, chunks_before + 8);
+        if (!tok_valid || tok_ready) begin
+            fail($sformatf("the chunk of round 2 is not held at token-in: valid %b, ready %b", tok_valid, tok_ready));
+        end
+        queue_release(3'd1, 1'b0);
+        queue_release(3'd3, 1'b0);
+        wait_for("chunk beats after the peers released buffer 0", chunk_messages, chunks_before + 12, 200);
+        queue_marker();
+        queue_flag(3'd1, 1'b0);
+        queue_flag(3'd3, 1'b0);
+        for (int device = 1; device < 4; device += 2) begin
+            queue_release(3'(device), 1'b0);
+            queue_release(3'(device), 1'b1);
+        end
+        wait_quiet();
+
+        // Rounds without tokens still end with a round-end message, complete at every device and are released.
+        peer_flags = 1'b1;
+        peer_releases = 1'b1;
+        peer_data = 1'b0;
+        round_ends_before = round_end_messages;
+        markers_before = markers_accepted;
+        releases_before = checked_releases;
+        for (int i = 0; i < 5; i++) begin
+            queue_marker();
+        end
+        wait_quiet();
+        expect_equal("markers accepted", markers_accepted, markers_before + 5);
+        expect_equal("round-end messages of rounds without tokens", round_end_messages, round_ends_before + 5);
+        expect_equal("releases of rounds without tokens", checked_releases, releases_before + 5);
+
+        // A marker closes the round, so the chunk after it opens the next round in slot 0 of the other buffer.
+        // A marker that opens a round waits for the releases like a chunk does.
+        peer_data = 1'b1;
+        queue_round(2);
+        queue_chunk(random_experts(1'b1), 5'd30);
+        queue_marker();
+        queue_round(1);
+        queue_round(0);
+        wait_quiet();
+        peer_releases = 1'b0;
+        round_ends_before = round_end_messages;
+        queue_marker();
+        queue_marker();
+        wait_for("round ends of rounds that the releases allow", round_end_messages, round_ends_before + 2, 400);
+        queue_marker();
+        wait_clk(300);
+        expect_equal("round ends before the releases", round_end_messages, round_ends_before + 2);
+        if (!tok_valid || tok_ready) begin
+            fail($sformatf("the marker that opens a round is not held: valid %b, ready %b", tok_valid, tok_ready));
+        end
+        for (int device = 1; device < 4; device += 2) begin
+            queue_release(3'(device), 1'b0);
+            queue_release(3'(device), 1'b1);
+        end
+        wait_quiet();
+        expect_equal("round ends after the releases", round_end_messages, round_ends_before + 3);
         check_error_counts();
     endtask
 
@@ -1535,6 +1793,23 @@ module dce_tb;
         check_register(SLOT_BASE, 32'h00FA_C688, 32'h00FF_FFFF);
         check_register(EXPERT_MAP + 12'h4, maps[1], 32'h1F1F_1F1F);
         check_register(DEVICE, 32'h0000_0F03, 32'h0000_FF07);
+
+        // map writes in the transfer right after an enable is set, and after an enable set and cleared at once
+        apb_pair(CTRL, 32'h1, EXPERT_MAP + 12'h8, 32'h1F1F_1F1F, 1'b1);
+        check_register(EXPERT_MAP + 12'h8, maps[2], 32'h1F1F_1F1F);
+        apb_pair(CTRL, 32'h3, SLOT_BASE, 32'h0000_0000, 1'b1);
+        check_register(SLOT_BASE, 32'h00FA_C688, 32'h00FF_FFFF);
+        apb_pair(CTRL, 32'h7, DEVICE, 32'h0000_FF05, 1'b1);
+        check_register(DEVICE, 32'h0000_0F03, 32'h0000_FF07);
+        wait_register(STATUS, 32'h0, 32'h7, 50);
+        apb_pair(CTRL, 32'h6, EXPERT_MAP + 12'h8, 32'h1F1F_1F1F, 1'b1);
+        check_register(EXPERT_MAP + 12'h8, maps[2], 32'h1F1F_1F1F);
+        write_register(CTRL, 32'h0);
+        wait_register(STATUS, 32'h7, 32'h7, 50);
+        apb_pair(CTRL, 32'h1, CTRL, 32'h0, 1'b1, EXPERT_MAP + 12'h8, 32'h1F1F_1F1F);
+        check_register(EXPERT_MAP + 12'h8, maps[2], 32'h1F1F_1F1F);
+        wait_register(STATUS, 32'h7, 32'h7, 50);
+        write_register(EXPERT_MAP + 12'h8, maps[2]);
         configure(32'h0000_0803, 24'hFAC688, maps);
 
         // disable, then a map write while dispatch holds beats behind a low dsp_ready
@@ -1558,6 +1833,7 @@ module dce_tb;
         write_register(CTRL, 32'h7);
         wait_clk(12);
         queue_chunk({5'd3, 5'd2, 5'd1, 5'd0}, 5'd11);
+        queue_chunk({5'd11, 5'd10, 5'd9, 5'd8}, 5'd12);
         queue_marker();
         wait_quiet();
 
@@ -1646,7 +1922,6 @@ module dce_tb;
         cmb_ready_percent = 100;
         hold_valids_high = 1'b0;
         reset_window = 1'b0;
-        accept_forbidden = 1'b0;
         edges_since_fall = 0;
         token_presenting = 1'b0;
         source_expected_beat = 0;
@@ -1679,6 +1954,15 @@ module dce_tb;
         checked_releases = 0;
         checked_expert = 0;
         checked_combine = 0;
+        round_end_messages = 0;
+        markers_accepted = 0;
+        judge_window = 1'b0;
+        readies_must_be_low = 1'b0;
+        resets_in_transfer = 0;
+        route_expert_rows = 1'b0;
+        for (int device = 0; device < 8; device++) begin
+            rows_for_device[device] = 0;
+        end
         latency = -1;
         latency_low = 0;
         latency_high = 0;
@@ -1717,6 +2001,7 @@ module dce_tb;
             "reset_phases": run_reset_phases();
             "apb_reset": run_apb_reset();
             "registers": run_registers();
+            "protocol": run_protocol();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
