@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again after the receive protocol and the
+reset scheme were designed. Each row is a fault shown with a concrete case. The fixes are specified in "Interface of
+the dispatch and combine engine" and in the plan. A test is named only where its check exists in the testbench,
+a model or a script today. The measured figures come from ``python3 scripts/check_latency.py`` at commit cafa6e9,
+which runs the combine latency probe and the bench's workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - DR-01
+     - At 8 lanes the lanes read a bank every cycle, so finished rows had no free read path. Reading them "at idle
+       bank cycles" added 512 reads a batch on the lanes' multiplexer, and back-to-back batches fell to about 80%.
+     - high
+     - A line's first update skips the read (line-valid array). The readout has a multiplexer of its own, and a bank
+       serves the write-back, then the lane read, then the readout. The rate is taken over back-to-back batches.
+     - bench run ``workload``, ``FIGURE combine_sustained_pct``
+     - fixed, 99.5% measured
+   * - DR-02
+     - With 5, 6 or 7 lanes a line of 8 elements still takes two cycles, so the rate is 80%, 67% or 57% of the lane
+       count, and the rule "nearest 50,000 cells" could choose them.
+     - high
+     - Only 4 or 8 lanes are used. A miss against 50,000 corrects the estimate.
+     - run 01 (45,763 cells at 8 lanes), bench run ``workload`` at 8 lanes
+     - fixed
+   * - DR-03
+     - The in-flight table covered only the adder. An update to token 3 line 0 from expert B, two cycles after one
+       from expert A, passed the check while A's read was in the SRAM, and A's contribution was lost.
+     - high
+     - The table holds every line from its read issue to its bank write, and a second update waits at decode.
+     - bench run ``combine`` (interleaved experts against the reference model), combine pipeline model and its
+       planted fault ``combine_no_add_entry``
+     - fixed
+   * - DR-04
+     - A sender one round ahead wrote buffer 0 for round r+2 while it still held round r, overwriting its own rows.
+       Holding the write with ``rcv_ready`` low deadlocked, because the flag that buffer 0 needed queued behind it.
+     - high
+     - Round r uses buffer r mod 2, and a sender opens a round only after every active device has released its
+       buffer. A write that breaks the protocol is accepted, discarded, counted and raised as an interrupt.
+     - bench run ``receive`` (a sender one round ahead), receive protocol model and its planted fault
+       ``receive_no_credit``
+     - fixed
+   * - DR-05
+     - The block scale left the E8M0 range: a zero block gave 0xF8, an exponent field of 7 gave 0xFF and a block with
+       an infinity gave 0xF7. Two scale rules disagreed for 18% of blocks.
+     - high
+     - One rule: the largest exponent field minus 8, 0x00 below 8 and 0xFF for an infinity or NaN. A maximum with a
+       large mantissa clips to 448.
+     - bench run ``dispatch`` (special blocks of the reference model)
+     - fixed
+   * - DR-06
+     - A toggle synchronizer lost one of two events one ``clk`` cycle apart at most phases, and made up an event when
+       one domain was reset alone.
+     - high
+     - Events are counted in ``clk`` and passed by request and acknowledge with sticky bits. The handshake stays idle
+       while either domain is in reset.
+     - bench runs ``registers`` (bursts in consecutive cycles), ``core_reset`` and ``apb_reset``
+     - fixed
+   * - DR-07
+     - At an APB reset or a disable, beats accepted in the 2.7 ns before the synchronized enable fell were built from
+       map bits that changed without a synchronizer, and one chunk could leave with two masks.
+     - high
+     - ``clk`` copies of the maps, loaded when the synchronized enable rises, and a lookup at capture. Engines stop
+       at a chunk boundary, and a map write is refused until ``clk`` reports the engine idle.
+     - bench runs ``apb_reset`` and ``registers`` (map write while dispatch holds beats behind a low ``dsp_ready``)
+     - fixed
+   * - DR-08
+     - Ready was still high at the edge at which the reset took the logic, so a beat was accepted into a capture
+       stage that was being cleared.
+     - high
+     - Readies and valids take their reset one synchronizer stage before the traffic state.
+     - bench run ``reset_phases`` (``rst_n`` falling at five phases with every valid high), four-state check
+     - fixed
+   * - DR-09
+     - Write buffers made the combine latency vary. When token 3's row followed token 0's, five write-backs met reads
+       of the same banks and landed at 9 or 10 cycles instead of 8 or 9.
+     - high
+     - The write-back owns its bank three cycles after decode, and a read that meets it waits one cycle. There are no
+       write buffers.
+     - combine latency probe (6 cycles, no spread over 8,704 lines), combine pipeline model and its planted fault
+       ``combine_no_bubble``
+     - fixed
+   * - DR-10
+     - A 30 um channel held combine at 68% before hold buffers while the west strip ran at 33%. Every SRAM input
+       needed a hold buffer at FF against the flat 50 ps hold, about 5,300 buffers.
+     - high
+     - A channel of about 40 um and a strip of about 20 um, split by cell area, a local read multiplexer per bank
+       row, and SRAM clocks about 40 ps ahead of the registers.
+     - runs 01 to 03 (placement and routing), hold at FF in sign-off
+     - open, sign-off hold not yet run
+   * - DR-11
+     - Stage balance could not be met: capture, scale and pack stages of 90 to 190 ps stood beside a maximum tree of
+       600 to 850 ps.
+     - high
+     - Stages are cut from gate depth. Dispatch captures, then runs the maximum tree, then converts into the output
+       register. Combine issues the read at decode and aligns in the read stage.
+     - stage spread check on routed timing
+     - open, not judged on the current RTL
+   * - DR-12
+     - A ready that depended on the presented header left return-in at -18 ps from port to port (909 less 450, 450
+       and 27 ps).
+     - high
+     - Every ready comes from a flop, and each input has a two-entry skid buffer.
+     - bench run ``backpressure``, sign-off timing of the ready ports
+     - fixed in the RTL, port timing open until sign-off
+   * - DR-13
+     - A repeated expert in a route, or a map that joins two logical experts, left a row with fewer than 4
+       contributions. It never finished, and the next token in the slot added into it.
+     - medium
+     - ``ret_header`` carries the row's count of contributions (1 to 4), taken from the row's first beat.
+     - bench runs ``dispatch`` (a repeated expert) and ``combine`` (counts below 4)
+     - fixed
+   * - DR-14
+     - Combine special values had no stated outcome, though a BF16 product spans 2^-266 to 2^256.
+     - medium
+     - IEEE binary32 with round to nearest even, subnormals flushed to zero of the same sign, overflow to infinity
+       and one canonical NaN.
+     - bench run ``combine`` (special values against the reference model)
+     - fixed
+   * - DR-15
+     - The limits add 3 mW to each SRAM on top of its Liberty power, so each counts about 6 mW against the 2.5 or
+       3 mW given.
+     - low
+     - None. The Liberty figures are placeholders and both kinds of memory are the same macro, so the count errs
+       high.
+     - IR drop in sign-off
+     - kept, not yet run
+   * - DR-16
+     - The cell limit of 100,000 lets the size check pass up to 150,000 cells, three times the estimate.
+     - low
+     - None. The ceiling is twice the estimate on purpose, because synthesis settings alone move the count by half.
+       Each synthesis reports its count against 50,000.
+     - synthesis report, run 01
+     - kept
+   * - R2-1
+     - ``exp_header`` had no sender, so an expert could not return its result to the device that sent the row.
+     - high
+     - ``exp_header[4:2]`` carries the sender device.
+     - bench runs ``protocol`` (rows of three senders for one expert) and ``receive``, which compare every
+       ``exp_header`` with the reference model
+     - fixed
+   * - R2-2
+     - A buffer release queued at dispatch behind a chunk that waited for releases, so two devices each waited for
+       the other's release.
+     - high
+     - A transfer that opens a round waits at token-in with ``tok_ready`` low. A release goes out between chunks and
+       never waits for a credit.
+     - receive protocol model and its planted fault ``receive_release_waits``, bench runs ``protocol`` (releases
+       leave while token-in holds the chunk that opens a round) and ``receive`` (two releases held at once)
+     - fixed
+   * - R2-3
+     - Nothing told dispatch where a round ended, so it could not send the completion flags, and every receiver
+       waited for them, the sender's own receive too.
+     - high
+     - A marker beat on token-in closes the round. Dispatch sends a round end, which the link adapter delivers as a
+       completion flag to every active device, the sender's own device included.
+     - receive protocol model and its planted fault ``receive_no_own_round_end``, bench runs ``protocol`` (rounds
+       without tokens, markers that open a round) and ``dispatch`` (markers)
+     - fixed
+   * - R2-4
+     - After a core reset alone the engines restarted at once from enables that were still set, and took traffic
+       in the middle of a peer's round.
+     - high
+     - After a core reset every engine stays stopped until software clears and sets its enable.
+     - bench runs ``core_reset`` and ``reset_phases``, which fail on any transfer before the enables are cleared
+       and set, also when they are written again without being cleared
+     - fixed
+   * - R2-5
+     - The asynchronous assertion of a reset reached the synchronously reset flops at no known edge, so some flops
+       were cleared a cycle before others.
+     - high
+     - Only the first flop of each reset synchronizer clears asynchronously, and three plain flops follow. Readies
+       take the third stage and all other state the fourth.
+     - bench run ``reset_phases`` (``rst_n`` falling at eight phases while token-in transfers), four-state check
+     - fixed
+   * - R2-6
+     - A map write just after an enable was set found the engine still idle through the synchronizer, was accepted,
+       and had no effect because the copy had already been taken.
+     - medium
+     - After a write that sets an enable the engine counts as busy for the refusal until ``STATUS`` has shown it
+       busy once.
+     - bench run ``registers`` (map writes in the transfer right after an enable is set, and after an enable set
+       and cleared at once)
+     - fixed
