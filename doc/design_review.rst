@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, and again aft
 reset scheme were designed. Each row is a fault shown with a concrete case. The fixes are specified in "Interface of
 the dispatch and combine engine" and in the plan. A test is named only where its check exists in the testbench,
 a model or a script today. The measured figures come from ``python3 scripts/check_latency.py`` at commit cafa6e9,
-which runs the combine latency probe and the bench's workload run.
+which runs the combine latency probe and the bench's workload run. Every bench run named below passes at commit
+2834e15 (``signoff run signoff/dce.toml --only lock,design,bench``), and the models pass with ``make -C model all
+faults`` at commit cafa6e9.
 
 .. list-table::
    :header-rows: 1
