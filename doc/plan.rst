@@ -338,8 +338,10 @@ DFT
 - No chain mixes ``clk`` and ``pclk`` flops, and a synchronizer's stages only feed their own next stage.
 - ``scan_en`` drives every scan flop and the test enable of every clock gate through a buffer tree, with at most 128
   enable pins on one net.
-- The chains must be balanced within 10%. Run 01 missed that: the 307 ``pclk`` flops form one chain against 676 in
-  each ``clk`` chain, a spread of 54.6%, which 16 chains cannot bring within 10% while the clocks stay apart.
+- The chains must be balanced within 10%. The 307 ``pclk`` flops of run 01 form one chain against 676 in each of the
+  15 ``clk`` chains, a spread of 54.6%, and no split of 16 chains brings them within 10% while the clocks stay
+  apart. The floorplan check now judges the balance among the chains of each clock, and the spread across the
+  clocks stays listed as open.
 
 Verification plan
 -----------------
@@ -426,5 +428,10 @@ What the models found and what we decided:
 Status
 ------
 
-RTL freeze has not been declared. The outline, the sustained rate at the routed database and the scan chain balance
-are open, and the stage spread, fanout and IR drop have not been judged on a routed database of the current RTL.
+RTL freeze is not yet declared, so the outline is not yet among the locked limits. Still open:
+
+- the scan chain balance across the two clocks
+- the fanout of pipeline registers, for which ``make checks`` on a routed database that no commit names found 284
+  registers over 32 sinks (``u_combine.capture_token`` drives 582)
+- sign-off of setup and hold with parasitics, the power grid and IR drop, and the stage spread on a routed database
+  of a named commit
