@@ -7,55 +7,136 @@ COMBINE_LANES ?= 8
 RTL_FILES ?= $(wildcard $(CURDIR)/rtl/*.sv)
 CONSTRAINTS ?= $(CURDIR)/constraints
 SDC := $(CONSTRAINTS)/dce_func.sdc
+CONFIG := flow/config.mk
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
+STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/asap7/dce/base
 LOGS := $(BUILD)/logs/asap7/dce/base
 REPORTS := $(BUILD)/reports/asap7/dce/base
-MACRO_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
-CELL_LEFS := $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_LEFS := $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) \
+	DESIGN_CONFIG=$(CURDIR)/$(CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) \
 	FLOORPLAN_DIR=$(FLOORPLAN_DIR) SDC_FILE=$(SDC) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PLACE_ROUTE_EXE)
 
-.PHONY: synth floorplan place place-ci picture clean-flow
+.PHONY: all synth floorplan place cts grt route final gds handoff signoff place-ci picture clean-flow FORCE
+
+all: gds handoff
+
+# STAGE STAMPS
+# A stamp is rewritten only when the content of its stage's inputs changes, and each stage's result
+# depends on its own stamp alone, so a stage runs again after a real change and never after a touch.
+# Every stamp takes in the stamp of the stage before it, so a change reaches every later stage.
+STAMP = python3 $(CURDIR)/flow/stamp.py
+TOOL_VALUES := --value "$(SYNTHESIS_EXE) $(PLACE_ROUTE_EXE) $(FLOW_HOME)"
+
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(TOOL_VALUES) --value "COMBINE_LANES=$(COMBINE_LANES)"
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	@$(STAMP) $@ $< $(CONFIG):-+SYNTHESIS+CELLS+CORNERS+FLOORPLAN flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
+
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	@$(STAMP) $@ $< $(CONFIG):PLACEMENT flow/scan_stitch.tcl flow/port_buffers.tcl
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	@$(STAMP) $@ $< $(CONFIG):CLOCK_TREE flow/cts_prepare.tcl flow/cts_finish.tcl
+
+$(STAMPS)/grt: $(STAMPS)/cts FORCE
+	@$(STAMP) $@ $< $(CONFIG):GLOBAL_ROUTE
+
+$(STAMPS)/route: $(STAMPS)/grt FORCE
+	@$(STAMP) $@ $< $(CONFIG):DETAILED_ROUTE
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	@$(STAMP) $@ $< $(CONFIG):FINISH flow/final_prepare.tcl flow/final_timing.tcl
+
+$(STAMPS)/handoff: $(STAMPS)/final FORCE
+	@$(STAMP) $@ $< flow/handoff.tcl $(CONSTRAINTS)/dce_func.sdc $(CONSTRAINTS)/dce_shift.sdc
+
+FORCE:
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/dce.v
 
-$(SYNTH_DIR)/dce.v: $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/dce.v: $(STAMPS)/synth
 	mkdir -p $(SYNTH_DIR)
 	cd $(SYNTH_DIR) && env FLOW_HOME=$(FLOW_HOME) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) \
-		COMBINE_LANES=$(COMBINE_LANES) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) \
+		COMBINE_LANES=$(COMBINE_LANES) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) TMPDIR=/tmp \
 		$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
 
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/dce.v flow/config.mk
+# FLOORPLAN
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan | $(SYNTH_DIR)/dce.v
+	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/dce.v --cells $(SYNTH_DIR)/cells.txt \
+		--macro-lef $(MACRO_LEF) $(foreach lef,$(CELL_LEFS),--cell-lef $(lef)) --output $(FLOORPLAN_DIR)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/dce.v $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
-	$(ORFS) do-1_synth
-
-# FLOORPLAN
-$(FLOORPLAN_DIR)/floorplan.tcl: $(SYNTH_DIR)/dce.v flow/floorplan.py
-	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/dce.v --cells $(SYNTH_DIR)/cells.txt \
-		--macro-lef $(MACRO_LEF) $(foreach lef,$(CELL_LEFS),--cell-lef $(lef)) --output $(FLOORPLAN_DIR)
-
-floorplan: $(RESULTS)/2_floorplan.odb
-
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_DIR)/floorplan.tcl flow/pdn.tcl flow/config.mk
-	$(ORFS) do-floorplan
+	$(ORFS) do-1_synth do-floorplan
 
 # PLACEMENT
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/config.mk
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(RESULTS)/3_place.odb: $(STAMPS)/place | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+# ROUTING
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt | $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route | $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISH
+final gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final | $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+
+# HANDOFF
+# Each corner's timing view is written in a session of its own.
+HANDOFF := $(CURDIR)/build/handoff
+
+handoff: $(HANDOFF)/dce.lef
+
+$(HANDOFF)/dce.lef: $(STAMPS)/handoff | $(RESULTS)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	grep -v "^set_driving_cell" $(SDC) > $(HANDOFF)/dce_views.sdc
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner CORNERS=$$corner \
+			HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/dce_views.sdc > /dev/null || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/dce.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/dce.spef
+	cp $(CONSTRAINTS)/dce_func.sdc $(CONSTRAINTS)/dce_shift.sdc $(HANDOFF)/
+	ls $(HANDOFF)
+
+# SIGN-OFF
+# Both the sign-off run and the block's own checks run, and either failing fails the target.
+signoff: gds handoff
+	status=0; \
+	signoff run signoff/dce.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # CHECKS
 # The flow through placement fails on an unconstrained endpoint, a constraint that matches
@@ -88,6 +169,6 @@ $(BUILD)/placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 		PICTURE=$@ PICTURE_RESOLUTION=0.1 OPENROAD_EXE=$(OPENROAD_VIEWER) > /dev/null
 
 clean-flow:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR) $(FLOORPLAN_DIR)
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR) $(FLOORPLAN_DIR) $(STAMPS)
 
 -include checks.mk
