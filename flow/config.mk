@@ -38,6 +38,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DCE_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
+export PRE_RESIZE_TCL = $(DCE_ROOT)/flow/port_buffers.tcl
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Extraction after routing gave up to 9% more slew than the estimate at global route.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(DCE_ROOT)/flow/cts_prepare.tcl

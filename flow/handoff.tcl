@@ -1,0 +1,25 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# One corner is loaded in this session, because with several the fast view takes the slow clock-to-output.
+set corner $::env(CORNERS)
+if { [llength $corner] != 1 } {
+  error "handoff: load exactly one corner, not '$corner'"
+}
+set output $::env(HANDOFF_DIR)
+
+# TIMING VIEW
+# The views' SDC has no set_driving_cell, which would add the port driver to every arc.
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+write_timing_model -scene $corner $output/dce_$corner.lib
+
+# ABSTRACT, NETLIST AND CONSTRAINTS
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $output/dce.lef
+  write_verilog -remove_cells [find_physical_only_masters] $output/dce.v
+}
+puts "handoff: wrote the $corner view"
