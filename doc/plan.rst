@@ -202,8 +202,8 @@ one edge before the state behind it is cleared.
 
 What a reset of one domain alone does to every beat in flight:
 
-- ``rst_n`` alone discards every beat in the skid buffers, pipelines, slot buffers and accumulators, since the line-
-  valid array, row counts, flags and credits are cleared. Readies fall one edge before that state. The APB registers
+- ``rst_n`` alone discards every beat in the skid buffers, pipelines, slot buffers and accumulators, since the
+  line-valid array, row counts, flags and credits are cleared. Readies fall one edge before that state. The APB registers
   keep their values and ``IRQ_STATUS[2]`` is set. The engines stay stopped until software clears and sets their
   enables, so no engine restarts in mid-traffic.
 - ``presetn`` alone returns the registers to their defaults, which clears every enable. Each engine then stops at a
@@ -214,9 +214,9 @@ What a reset of one domain alone does to every beat in flight:
 
 Crossings between the domains:
 
-- Enables, maps, ``DEVICE`` and ``SLOT_BASE`` reach ``clk`` through two-flop synchronizers (``dce_sync``). The maps
-  only change while their engine is stopped and empty, and they are copied on the rising edge of the synchronized
-  enable.
+- The enables reach ``clk`` through two-flop synchronizers (``dce_sync``). The maps, ``DEVICE`` and ``SLOT_BASE``
+  are loaded into their ``clk`` copies without a synchronizer when the synchronized enable rises. They are steady at
+  that time, because a write to them is refused while their engine is enabled or not idle.
 - Idle flags reach ``pclk`` through synchronizers for ``STATUS`` and for the refusal of map writes.
 - Event counts cross by request and acknowledge, with the counts held steady while the request is up.
 - Each reset is passed into the other domain as a notice that stays asserted until its echo returns.
@@ -257,8 +257,9 @@ Cells and area:
 - The estimate is 14,000 cells for dispatch, 8,000 for receive, 24,000 for combine at 8 lanes and 4,000 for the
   configuration, about 50,000 in all, of which the lanes take about 2,500 each.
 - The first synthesis gave 45,763 cells with 10,448 registers at 8 lanes (run 01, ``make place`` at commit cf5a0a0).
-  At 4 lanes the count would be about 35,800 (an estimate), further from 50,000, so ``COMBINE_LANES`` stays 8. Lane counts of 5 to
-  7 are never used, because a line of 8 elements still takes two cycles and the sustained rate falls below 90%.
+  At 4 lanes the count would be about 35,800 (an estimate), further from 50,000, so ``COMBINE_LANES`` stays 8.
+  Lane counts of 5 to 7 are never used, because a line of 8 elements still takes two cycles and the sustained rate
+  falls below 90%.
 - The floorplan counts the growth of every flop into its scan twin. The outline of run 01 is 125.2 by 250.6 um for
   52.0% utilization of the free area.
 
@@ -406,8 +407,8 @@ order, and treats any message that a state does not expect as an error. It check
 time, that no chunk is overwritten before it drains, that buffers drain in round order, and that every buffer drains
 again from every state. It leaves out the second slot of a round, the engine enables and both resets.
 
-The pipeline model is cycle by cycle, with the capture register, the decode steps, the in-flight table, the line-
-valid array, the fixed write-back slot, the read bubble and the readout. It checks that no bank sees two accesses in
+The pipeline model is cycle by cycle, with the capture register, the decode steps, the in-flight table, the
+line-valid array, the fixed write-back slot, the read bubble and the readout. It checks that no bank sees two accesses in
 a cycle, that every update reads the sum of all earlier updates to its line in arrival order, that a finished line
 holds every contribution, and that every accepted row leaves. It leaves out the skid buffer, the arithmetic and the
 combine-out registers, whose credit it takes as a free input.
@@ -419,8 +420,8 @@ What the models found and what we decided:
   other choice failing with an untimed link. The specification states the round order.
 - A release must never wait for a credit. With releases held behind a chunk that waits for a release, both devices
   stop. A round end must also reach the sender's own receive, or that buffer never completes.
-- At 8 lanes a line comes back to decode at least 2 cycles after its issue, and at 4 lanes at least 4, so the read-
-  stage entry of the in-flight table never matches. It stays, because it costs one comparator and keeps the check
+- At 8 lanes a line comes back to decode at least 2 cycles after its issue, and at 4 lanes at least 4, so the
+  read-stage entry of the in-flight table never matches. It stays, because it costs one comparator and keeps the check
   right if the stages change.
 - A beat that arrives one cycle after the previous beat has left decode can meet the write-back of a line 8 apart in
   the same bank, which the read bubble covers.
