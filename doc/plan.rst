@@ -202,8 +202,8 @@ one edge before the state behind it is cleared.
 
 What a reset of one domain alone does to every beat in flight:
 
-- ``rst_n`` alone discards every beat in the skid buffers, pipelines, slot buffers and accumulators, since the
-  line-valid array, row counts, flags and credits are cleared. Readies fall one edge before that state. The APB registers
+- ``rst_n`` alone discards every beat in the skid buffers, pipelines, slot buffers and accumulators, since
+  the line-valid array, row counts, flags and credits are cleared. Readies fall one edge before that state. The APB registers
   keep their values and ``IRQ_STATUS[2]`` is set. The engines stay stopped until software clears and sets their
   enables, so no engine restarts in mid-traffic.
 - ``presetn`` alone returns the registers to their defaults, which clears every enable. Each engine then stops at a
@@ -408,10 +408,10 @@ time, that no chunk is overwritten before it drains, that buffers drain in round
 again from every state. It leaves out the second slot of a round, the engine enables and both resets.
 
 The pipeline model is cycle by cycle, with the capture register, the decode steps, the in-flight table, the
-line-valid array, the fixed write-back slot, the read bubble and the readout. It checks that no bank sees two accesses in
-a cycle, that every update reads the sum of all earlier updates to its line in arrival order, that a finished line
-holds every contribution, and that every accepted row leaves. It leaves out the skid buffer, the arithmetic and the
-combine-out registers, whose credit it takes as a free input.
+line-valid array, the fixed write-back slot, the read bubble and the readout. It checks that no bank sees two
+accesses in a cycle, that every update reads the sum of all earlier updates to its line in arrival order, that a
+finished line holds every contribution, and that every accepted row leaves. Beats of a row may arrive in any order.
+It leaves out the skid buffer, the arithmetic and the combine-out registers, whose credit it takes as a free input.
 
 What the models found and what we decided:
 
