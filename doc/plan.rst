@@ -203,9 +203,9 @@ one edge before the state behind it is cleared.
 What a reset of one domain alone does to every beat in flight:
 
 - ``rst_n`` alone discards every beat in the skid buffers, pipelines, slot buffers and accumulators, since
-  the line-valid array, row counts, flags and credits are cleared. Readies fall one edge before that state. The APB registers
-  keep their values and ``IRQ_STATUS[2]`` is set. The engines stay stopped until software clears and sets their
-  enables, so no engine restarts in mid-traffic.
+  the line-valid array, row counts, flags and credits are cleared. Readies fall one edge before that state. The
+  APB registers keep their values and ``IRQ_STATUS[2]`` is set. The engines stay stopped until software clears and
+  sets their enables, so no engine restarts in mid-traffic.
 - ``presetn`` alone returns the registers to their defaults, which clears every enable. Each engine then stops at a
   boundary as for a disable. Dispatch finishes the chunk that it has started, receive still drains and releases its
   complete buffers, and combine finishes the rows that it has accepted. Nothing accepted is lost.
