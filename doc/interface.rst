@@ -510,7 +510,7 @@ fourth edge after it rises. A read in that time returns the defaults, and a writ
      - cleared, both buffers free
      - kept; complete buffers still drain and are released
    * - readies
-     - low from the first edge of the reset
+     - low from the third ``clk`` edge after ``rst_n`` falls
      - fall at the next boundary, as for a disable
    * - registers
      - kept; ``IRQ_STATUS[2]`` is set
