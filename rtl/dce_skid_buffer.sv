@@ -1,6 +1,7 @@
 // Two-entry skid buffer with a registered ready and a registered valid.
 module dce_skid_buffer #(
-    parameter int WIDTH = 32
+    parameter int WIDTH = 32,
+    parameter int COPY_WIDTH = 8                // bits behind one copy of the read pointer
 ) (
     input  logic             clk,
     input  logic             reset_ready_n,
@@ -14,17 +15,22 @@ module dce_skid_buffer #(
     output logic [WIDTH-1:0] out_data
 );
 
-    logic [WIDTH-1:0] entry [2];
-    logic             write_pointer;
-    logic             read_pointer;
-    logic [1:0]       count;
-    logic [1:0]       count_next;
-    logic             push;
-    logic             pop;
+    localparam int COPIES = (WIDTH + COPY_WIDTH - 1) / COPY_WIDTH;
+
+    logic [WIDTH-1:0]  entry [2];
+    logic              write_pointer;
+    logic [COPIES-1:0] read_pointer;         // equal copies
+    logic [1:0]        count;
+    logic [1:0]        count_next;
+    logic              push;
+    logic              pop;
 
     assign push = in_valid && in_ready;
     assign pop = out_valid && out_ready;
-    assign out_data = entry[read_pointer];
+
+    for (genvar i = 0; i < WIDTH; i++) begin : g_out
+        assign out_data[i] = read_pointer[i / COPY_WIDTH] ? entry[1][i] : entry[0][i];
+    end
 
     always_comb begin
         count_next = count;
@@ -48,14 +54,14 @@ module dce_skid_buffer #(
     always_ff @(posedge clk) begin
         if (!reset_state_n) begin
             write_pointer <= 1'b0;
-            read_pointer <= 1'b0;
+            read_pointer <= '0;
             count <= 2'd0;
         end else begin
             if (push) begin
                 write_pointer <= !write_pointer;
             end
             if (pop) begin
-                read_pointer <= !read_pointer;
+                read_pointer <= ~read_pointer;
             end
             count <= count_next;
         end
