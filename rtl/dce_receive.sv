@@ -27,15 +27,17 @@ module dce_receive (
     output logic         protocol_error
 );
 
-    localparam int WIDTH = 320;               // data, scale, header and three more copies of the scale
-    localparam int SLICES = 10;
+    localparam int WIDTH = 364;               // data, scale, header and the copies for the table writes
+    localparam int SLICES = 12;
     localparam int HEADER_SLICE = 8;          // bits 287:256, the scale and the header's low bits
 
     logic         beat_valid;
     logic [WIDTH-1:0] beat_in;
     logic [WIDTH-1:0] beat;
     logic [255:0] beat_data;
-    logic [31:0]  beat_scale;
+    logic [63:0]  beat_scale;
+    logic         beat_table_buffer;
+    logic [10:0]  beat_table_fields;
     logic [31:0]  beat_header;
     logic [1:0]   sram_write;
     logic [5:0]   write_row;
@@ -44,8 +46,8 @@ module dce_receive (
     logic         update_buffer;
     logic [3:0]   update_slot;
     logic [1:0]   update_beat;
-    logic [31:0]  update_scale;
-    logic [6:0]   update_entry;
+    logic [63:0]  update_scale;
+    logic [13:0]  update_entry;
     logic [127:0] used;
     logic [1:0]   complete;
     logic         oldest_complete;
@@ -53,7 +55,8 @@ module dce_receive (
     logic         drain_start_buffer;
     logic         drain_end;
     logic         drain_buffer;
-    logic [31:0]  read_match;
+    logic [15:0]  read_match;
+    logic [4:0]   read_match_buffer;
     logic [6:0]   table_entry;
     logic [31:0]  table_scales;
     logic [1:0]   read_select;
@@ -62,7 +65,7 @@ module dce_receive (
     logic         read_valid;
     logic [7:0]   read_scale;
     logic [14:0]  read_header;
-    logic [15:0]  read_buffer;
+    logic [31:0]  read_buffer;
     logic         drain_busy;
     logic [1:0]   held_beats;
     logic [5:0]   sram_address [2];
@@ -70,19 +73,22 @@ module dce_receive (
 
     // RECEIVE-IN SKID BUFFER
     // The write stage never stalls, so the skid buffer drains every cycle. It is cut into
-    // slices of 32 bits, each with a count of its own, so that no select or enable drives
-    // more than 32 flops. Their handshake flops stay equal, and the header slice gives them.
-    // The scale is held four times, because each copy is written to 32 rows of the scale array.
-    assign beat_in = {{3{rcv_scale}}, rcv_header, rcv_scale, rcv_data};
+    // slices of 32 bits, each with a count of its own. Their handshake flops stay equal, and
+    // the header slice gives them.
+    // The scale is held eight times, because each copy is written to 16 rows of the scale array.
+    // The buffer bit has a copy for the table writes, and the mask, token slot and count have one
+    // for the writes to buffer 1.
+    assign beat_in = {rcv_header[19:9], rcv_header[6], {7{rcv_scale}}, rcv_header, rcv_scale, rcv_data};
 
     for (genvar s = 0; s < SLICES; s++) begin : g_receive_in
         localparam int LOW = 32 * s;
+        localparam int SIZE = (WIDTH - LOW < 32) ? WIDTH - LOW : 32;
 
         logic slice_ready;
         logic slice_valid;
 
         dce_skid_register #(
-            .WIDTH (32)
+            .WIDTH (SIZE)
         ) u_receive_in (
             .clk           (clk),
             .reset_ready_n (reset_ready_n),
@@ -90,10 +96,10 @@ module dce_receive (
             .accept        (run),
             .in_valid      (rcv_valid),
             .in_ready      (slice_ready),
-            .in_data       (beat_in[LOW +: 32]),
+            .in_data       (beat_in[LOW +: SIZE]),
             .out_valid     (slice_valid),
             .out_ready     (1'b1),
-            .out_data      (beat[LOW +: 32])
+            .out_data      (beat[LOW +: SIZE])
         );
 
         if (s == HEADER_SLICE) begin : g_handshake
@@ -103,7 +109,9 @@ module dce_receive (
     end
 
     assign beat_data = beat[255:0];
-    assign beat_scale = {beat[319:296], beat[263:256]};
+    assign beat_scale = {beat[351:296], beat[263:256]};
+    assign beat_table_buffer = beat[352];
+    assign beat_table_fields = beat[363:353];
     assign beat_header = beat[295:264];
 
     // WRITE STAGE
@@ -115,6 +123,8 @@ module dce_receive (
         .active_devices      (active_devices),
         .beat_valid          (beat_valid),
         .header              (beat_header),
+        .table_buffer        (beat_table_buffer),
+        .table_fields        (beat_table_fields),
         .scale               (beat_scale),
         .drain_start         (drain_start),
         .drain_start_buffer  (drain_start_buffer),
@@ -148,6 +158,7 @@ module dce_receive (
         .write_beat   (update_beat),
         .write_scale  (update_scale),
         .read_match   (read_match),
+        .read_buffer  (read_match_buffer[3:0]),
         .read_scales  (table_scales)
     );
 
@@ -159,6 +170,7 @@ module dce_receive (
         .write_slot   (update_slot),
         .write_entry  (update_entry),
         .read_match   (read_match),
+        .read_buffer  (read_match_buffer[4]),
         .read_entry   (table_entry)
     );
 
@@ -180,6 +192,7 @@ module dce_receive (
         .drain_end          (drain_end),
         .drain_buffer       (drain_buffer),
         .read_match         (read_match),
+        .read_match_buffer  (read_match_buffer),
         .read_select        (read_select),
         .read_enable        (read_enable),
         .read_row           (read_row),

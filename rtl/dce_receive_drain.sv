@@ -15,14 +15,15 @@ module dce_receive_drain (
     output logic         drain_start_buffer,
     output logic         drain_end,
     output logic         drain_buffer,
-    output logic [31:0]  read_match,          // one-hot {buffer, sender, slot}
+    output logic [15:0]  read_match,          // one-hot {sender, slot}
+    output logic [4:0]   read_match_buffer,   // copies of the draining buffer for the table selects
     output logic [1:0]   read_select,
     output logic [1:0]   read_enable,
     output logic [5:0]   read_row,
     output logic         read_valid,
     output logic [7:0]   read_scale,
     output logic [14:0]  read_header,
-    output logic [15:0]  read_buffer,         // one copy for each 16 data bits
+    output logic [31:0]  read_buffer,         // one copy for each 8 data bits
     output logic         drain_busy,          // a drain is running, waiting or being released
     output logic         release_request,
     output logic         release_buffer,
@@ -31,7 +32,7 @@ module dce_receive_drain (
 
     logic         drain_active;
     logic         drain_ready;
-    logic         drain_next [4];             // copies, one for each expert's bitmap
+    logic         drain_next [5];             // copies, one for each expert's bitmap and one for the start
     logic [63:0]  start_used;
     logic [255:0] start_place;
     logic [15:0]  start_last_place;
@@ -46,7 +47,7 @@ module dce_receive_drain (
     logic [3:0]   batch_row;
     logic [1:0]   beat;
     logic         batch_done;
-    logic [3:0]   match_buffer;               // copies of drain_buffer, each for four slots of the table selects
+    logic [4:0]   match_buffer;               // copies of drain_buffer for the table selects and the read buffer
     logic [15:0]  match;
     logic         last_slot;
     logic [7:0]   sender_match;
@@ -69,19 +70,19 @@ module dce_receive_drain (
     always_ff @(posedge clk) begin
         if (!reset_state_n) begin
             drain_ready <= 1'b0;
-            for (int e = 0; e < 4; e++) begin
+            for (int e = 0; e < 5; e++) begin
                 drain_next[e] <= 1'b0;
             end
         end else begin
             drain_ready <= (complete != 2'b00);
-            for (int e = 0; e < 4; e++) begin
+            for (int e = 0; e < 5; e++) begin
                 drain_next[e] <= complete[1] && (!complete[0] || oldest_complete);
             end
         end
     end
 
     assign drain_start = !drain_active && drain_ready;
-    assign drain_start_buffer = drain_next[0];
+    assign drain_start_buffer = drain_next[4];
 
     for (genvar e = 0; e < 4; e++) begin : g_prefix
         assign start_used[16 * e +: 16] = drain_next[e] ? used[64 + 16 * e +: 16] : used[16 * e +: 16];
@@ -141,10 +142,8 @@ module dce_receive_drain (
     end
 
     assign last_slot = (batch_row == batch_last_place[4 * expert[0] +: 4]);
-    for (genvar s = 0; s < 16; s++) begin : g_read_match
-        assign read_match[s] = match[s] && !match_buffer[s / 4];
-        assign read_match[16 + s] = match[s] && match_buffer[s / 4];
-    end
+    assign read_match = match;
+    assign read_match_buffer = match_buffer;
 
     for (genvar d = 0; d < 8; d++) begin : g_sender
         assign sender_match[d] = match[2 * d] || match[2 * d + 1];
@@ -190,7 +189,7 @@ module dce_receive_drain (
         if (!reset_state_n) begin
             drain_active <= 1'b0;
             drain_buffer <= 1'b0;
-            match_buffer <= 4'b0000;
+            match_buffer <= 5'b00000;
             batch_done <= 1'b0;
             batch_row <= '0;
             beat <= '0;
@@ -200,7 +199,7 @@ module dce_receive_drain (
         end else if (drain_start) begin
             drain_active <= 1'b1;
             drain_buffer <= drain_start_buffer;
-            match_buffer <= {4{drain_start_buffer}};
+            match_buffer <= {5{drain_start_buffer}};
             batch_done <= !(|start_nonempty);
             batch_row <= '0;
             beat <= '0;
@@ -240,7 +239,9 @@ module dce_receive_drain (
     always_ff @(posedge clk) begin
         read_scale <= table_scales[8 * beat +: 8];
         read_header <= {last_slot && (beat == 2'd3), table_entry, beat, sender, expert[0]};
-        read_buffer <= {16{drain_buffer}};
+        for (int h = 0; h < 32; h++) begin
+            read_buffer[h] <= match_buffer[h / 8];
+        end
     end
 
     // RELEASE HANDSHAKE

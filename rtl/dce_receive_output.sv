@@ -5,7 +5,7 @@ module dce_receive_output (
     input  logic         reset_state_n,
     input  logic         scan_en,
     input  logic         read_valid,
-    input  logic [15:0]  read_buffer,         // one copy for each 16 data bits
+    input  logic [31:0]  read_buffer,         // one copy for each 8 data bits
     input  logic [255:0] read_data_0,
     input  logic [255:0] read_data_1,
     input  logic [7:0]   read_scale,
@@ -19,7 +19,7 @@ module dce_receive_output (
 );
 
     localparam int WIDTH = 279;               // data, scale and header bits 14:0
-    localparam int GROUPS = 9;                // 32 bits each, the last one 23
+    localparam int GROUPS = 35;               // 8 bits each, the last one 7
 
     logic [WIDTH-1:0] arriving;
     logic [WIDTH-1:0] queue_0;
@@ -39,8 +39,8 @@ module dce_receive_output (
     logic        held_load;
 
     // ARRIVING BEAT
-    for (genvar h = 0; h < 16; h++) begin : g_arriving
-        assign arriving[16 * h +: 16] = read_buffer[h] ? read_data_1[16 * h +: 16] : read_data_0[16 * h +: 16];
+    for (genvar h = 0; h < 32; h++) begin : g_arriving
+        assign arriving[8 * h +: 8] = read_buffer[h] ? read_data_1[8 * h +: 8] : read_data_0[8 * h +: 8];
     end
 
     assign arriving[278:256] = {read_header, read_scale};
@@ -95,8 +95,8 @@ module dce_receive_output (
     );
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_held
-        localparam int LOW = 32 * g;
-        localparam int BITS = (g == GROUPS - 1) ? WIDTH - LOW : 32;
+        localparam int LOW = 8 * g;
+        localparam int BITS = (g == GROUPS - 1) ? WIDTH - LOW : 8;
 
         always_ff @(posedge held_clk) begin
             if (!queue_nonempty[g]) begin

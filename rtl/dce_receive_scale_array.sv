@@ -6,12 +6,14 @@ module dce_receive_scale_array (
     input  logic        write_buffer,
     input  logic [3:0]  write_slot,    // {sender, slot}
     input  logic [1:0]  write_beat,
-    input  logic [31:0] write_scale,   // four copies, one for each 32 rows
-    input  logic [31:0] read_match,    // one-hot {buffer, sender, slot}
+    input  logic [63:0] write_scale,   // eight copies, one for each 16 rows
+    input  logic [15:0] read_match,    // one-hot {sender, slot}
+    input  logic [3:0]  read_buffer,   // copies of the buffer, one for each beat
     output logic [31:0] read_scales    // beat b at [8b+7:8b]
 );
 
     logic [1023:0] scales;                   // row r at [8r+7:8r]
+    logic [1:0][31:0] buffer_scales;         // the matching slot's scales in each buffer
 
     // WRITE PORT
     for (genvar row = 0; row < 128; row++) begin : g_row
@@ -26,17 +28,24 @@ module dce_receive_scale_array (
         );
 
         always_ff @(posedge row_clk) begin
-            scale <= write_scale[8 * (row / 32) +: 8];
+            scale <= write_scale[8 * (row / 16) +: 8];
         end
 
         assign scales[8 * row +: 8] = scale;
     end
 
     // ONE-HOT READ PORT
+    // The slot is selected in both buffers first and the buffer last, so the buffer copies
+    // select only the 32 bits that remain.
     always_comb begin
-        read_scales = '0;
-        for (int i = 0; i < 32; i++) begin
-            read_scales = read_scales | (scales[32 * i +: 32] & {32{read_match[i]}});
+        buffer_scales = '0;
+        for (int b = 0; b < 2; b++) begin
+            for (int s = 0; s < 16; s++) begin
+                buffer_scales[b] = buffer_scales[b] | (scales[32 * (16 * b + s) +: 32] & {32{read_match[s]}});
+            end
+        end
+        for (int beat = 0; beat < 4; beat++) begin
+            read_scales[8 * beat +: 8] = read_buffer[beat] ? buffer_scales[1][8 * beat +: 8] : buffer_scales[0][8 * beat +: 8];
         end
     end
 

@@ -7,7 +7,9 @@ module dce_receive_write (
     input  logic [7:0]   active_devices,
     input  logic         beat_valid,
     input  logic [31:0]  header,
-    input  logic [31:0]  scale,               // four copies, one for each 32 rows
+    input  logic         table_buffer,        // copy of the header's buffer bit for the table writes
+    input  logic [10:0]  table_fields,        // copy of header bits 19:9 for the writes to buffer 1
+    input  logic [63:0]  scale,               // eight copies, one for each 16 rows
     input  logic         drain_start,
     input  logic         drain_start_buffer,
     input  logic         drain_end,
@@ -19,8 +21,8 @@ module dce_receive_write (
     output logic         update_buffer,
     output logic [3:0]   update_slot,         // {sender, slot}
     output logic [1:0]   update_beat,
-    output logic [31:0]  update_scale,
-    output logic [6:0]   update_entry,        // {count, token slot}
+    output logic [63:0]  update_scale,
+    output logic [13:0]  update_entry,        // {count, token slot} for buffer 0 and a copy for buffer 1
     output logic [127:0] used,                // bit 64 buffer + 16 expert + slot
     output logic [1:0]   complete,            // all flags in, drain not started
     output logic         oldest_complete,
@@ -51,7 +53,7 @@ module dce_receive_write (
     logic        discard;
     logic [7:0]  flags_next;
     logic        completes;
-    logic [3:0]  update_mask;
+    logic [1:0][3:0] update_mask;         // local expert mask for each buffer
 
     // HEADER FIELDS
     assign beat_type = header[1:0];
@@ -81,12 +83,12 @@ module dce_receive_write (
     // Scales, slot fields and bitmaps are written at the same edge as the row.
     assign row_update = data_accept;
     assign slot_update = data_accept && (beat == 2'd3);
-    assign update_buffer = buffer;
+    assign update_buffer = table_buffer;
     assign update_slot = {sender, slot};
     assign update_beat = beat;
     assign update_scale = scale;
-    assign update_entry = {header[19:18], header[17:13]};
-    assign update_mask = header[12:9];
+    assign update_entry = {table_fields[10:4], header[19:13]};
+    assign update_mask = {table_fields[3:0], header[12:9]};
 
     // FLAGS AND BITMAPS
     for (genvar b = 0; b < 2; b++) begin : g_buffer
@@ -104,7 +106,7 @@ module dce_receive_write (
                 end
                 if (slot_update && (update_buffer == b)) begin
                     for (int e = 0; e < 4; e++) begin
-                        used_bits[b][{2'(e), update_slot}] <= update_mask[e];
+                        used_bits[b][{2'(e), update_slot}] <= update_mask[b][e];
                     end
                 end
             end
