@@ -39,6 +39,7 @@ module dce_combine #(
     logic [31:0]              capture_line_select; // one-hot token for the line-valid array
     logic [31:0]              capture_row_select;  // one-hot token for the row state
     logic [2:0]               capture_index;
+    logic [2:0]               capture_line_index;  // copy of capture_index for the line-valid select
     logic [1:0]               capture_count;       // contributions of the row minus one
     logic                     capture_taken;
 
@@ -86,6 +87,7 @@ module dce_combine #(
     logic       add_row_last;
     logic       write_valid;
     logic [4:0] write_token;
+    logic [4:0] write_finish_token;  // copy of write_token for the finished row queue
     logic [3:0] write_line;
     logic       write_last_pass;
     logic       write_row_last;
@@ -107,7 +109,7 @@ module dce_combine #(
     logic [7:0]  readout_request;
     logic [5:0]  readout_address;
     logic        readout_row_done;
-    logic [4:0]  readout_row_done_token;
+    logic [31:0] readout_row_done_select;
     logic        readout_empty;
 
     // RETURN-IN SKID BUFFER
@@ -171,6 +173,7 @@ module dce_combine #(
         capture_line_select <= 32'd1 << beat[276:272];
         capture_row_select <= 32'd1 << beat[276:272];
         capture_index <= beat[279:277];
+        capture_line_index <= beat[279:277];
         capture_count <= beat[281:280];
     end
 
@@ -203,7 +206,7 @@ module dce_combine #(
     assign decode_line = {capture_index, step[STEP_BITS-1]};
     assign decode_bank = decode_line[2:0] + capture_token[2:0];
     assign decode_address = {capture_token, decode_line[3]};
-    assign decode_first_update = !token_line_valid[decode_line];
+    assign decode_first_update = !token_line_valid[{capture_line_index, step[STEP_BITS-1]}];
 
     // HAZARD CHECK
     // A line stays in flight from its read issue to its bank write, so a second update waits here.
@@ -250,7 +253,7 @@ module dce_combine #(
                 if (capture_taken && capture_row_select[t]) begin
                     beats_done[t] <= row_complete ? 5'd0 : token_beats_done + 5'd1;
                 end
-                if (readout_row_done && (readout_row_done_token == 5'(t))) begin
+                if (readout_row_done && readout_row_done_select[t]) begin
                     leaving[t] <= 1'b0;
                 end
                 if (capture_taken && row_complete && capture_row_select[t]) begin
@@ -312,6 +315,7 @@ module dce_combine #(
         add_last_pass <= read_last_pass;
         add_row_last <= read_row_last;
         write_token <= add_token;
+        write_finish_token <= add_token;
         write_line <= add_line;
         write_last_pass <= add_last_pass;
         write_row_last <= add_row_last;
@@ -347,7 +351,6 @@ module dce_combine #(
                 .scan_en          (scan_en),
                 .product_choice   (product_choice),
                 .issue            (decode_issue),
-                .step_next        (step_next),
                 .bank_select_next (decode_bank_select),
                 .read_valid       (read_valid),
                 .add_valid        (add_valid),
@@ -456,7 +459,7 @@ module dce_combine #(
         .reset_state_n    (reset_state_n),
         .scan_en          (scan_en),
         .finish_valid     (write_valid && write_last_pass && write_row_last),
-        .finish_token     (write_token),
+        .finish_token     (write_finish_token),
         .start            (readout_start),
         .start_token      (readout_start_token),
         .start_line_valid (line_valid[readout_start_token]),
@@ -465,7 +468,7 @@ module dce_combine #(
         .read_address     (readout_address),
         .bank_read_data   (bank_read_data),
         .row_done         (readout_row_done),
-        .row_done_token   (readout_row_done_token),
+        .row_done_select  (readout_row_done_select),
         .cmb_data         (cmb_data),
         .cmb_header       (cmb_header),
         .cmb_valid        (cmb_valid),

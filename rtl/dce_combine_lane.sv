@@ -9,7 +9,6 @@ module dce_combine_lane #(
     input  logic                             scan_en,
     input  logic [STEPS-1:0][31:0]           product_choice,      // this lane's product at each decode step
     input  logic                             issue,               // an op leaves decode
-    input  logic [STEP_BITS-1:0]             step_next,
     input  logic [7:0]                       bank_select_next,    // one-hot read bank, zero for a first update
     input  logic                             read_valid,
     input  logic                             add_valid,
@@ -18,21 +17,22 @@ module dce_combine_lane #(
     output logic [PASSES-1:0][31:0]          line_element         // this lane's elements of the line to write
 );
 
-    logic [STEP_BITS-1:0] step;       // copy of the decode step, so the product select has its own driver
+    logic [3:0][STEP_BITS-1:0] step;              // copies of the decode step, each selects 8 product bits
 
     logic                 product_clk;
     logic [31:0]          read_product;
-    logic [7:0]           read_bank_select;
+    logic [3:0][7:0]      read_bank_select;        // copies, each selects 8 bits of every bank's element
     logic [31:0]          read_operand;
     logic [31:0]          bank_operand;
     logic [31:0]          sum;
 
-    // STEP COPY
+    // STEP COPIES
+    // The copies count the issues themselves, so the decode step drives none of them.
     always_ff @(posedge clk) begin
         if (!reset_state_n) begin
             step <= '0;
         end else if (issue) begin
-            step <= step_next;
+            step <= {4{(step[0] == STEP_BITS'(STEPS - 1)) ? STEP_BITS'(0) : step[0] + STEP_BITS'(1)}};
         end
     end
 
@@ -44,8 +44,10 @@ module dce_combine_lane #(
     );
 
     always_ff @(posedge product_clk) begin
-        read_product <= product_choice[step];
-        read_bank_select <= bank_select_next;
+        for (int group = 0; group < 4; group++) begin
+            read_product[8 * group +: 8] <= product_choice[step[group]][8 * group +: 8];
+        end
+        read_bank_select <= {4{bank_select_next}};
     end
 
     // ACCUMULATOR OPERAND
@@ -53,7 +55,9 @@ module dce_combine_lane #(
     always_comb begin
         bank_operand = 32'h0000_0000;
         for (int bank = 0; bank < 8; bank++) begin
-            bank_operand = bank_operand | ({32{read_bank_select[bank]}} & bank_element[bank][0]);
+            for (int group = 0; group < 4; group++) begin
+                bank_operand[8 * group +: 8] = bank_operand[8 * group +: 8] | ({8{read_bank_select[group][bank]}} & bank_element[bank][0][8 * group +: 8]);
+            end
         end
     end
 
@@ -70,14 +74,16 @@ module dce_combine_lane #(
             logic [31:0] bank_operand_high;
 
             always_ff @(posedge product_clk) begin
-                read_second_pass <= step[0];
+                read_second_pass <= step[0][0];
             end
 
             // The bank's read data is gone a cycle later, so the second half is held for the second pass.
             always_comb begin
                 bank_operand_high = 32'h0000_0000;
                 for (int bank = 0; bank < 8; bank++) begin
-                    bank_operand_high = bank_operand_high | ({32{read_bank_select[bank]}} & bank_element[bank][1]);
+                    for (int group = 0; group < 4; group++) begin
+                        bank_operand_high[8 * group +: 8] = bank_operand_high[8 * group +: 8] | ({8{read_bank_select[group][bank]}} & bank_element[bank][1][8 * group +: 8]);
+                    end
                 end
             end
 

@@ -14,7 +14,7 @@ module dce_combine_readout (
     output logic [5:0]           read_address,
     input  logic [7:0][255:0]    bank_read_data,
     output logic                 row_done,           // the row's last line is read
-    output logic [4:0]           row_done_token,
+    output logic [31:0]          row_done_select,    // one-hot token of that row
     output logic [255:0]         cmb_data,
     output logic [15:0]          cmb_header,
     output logic                 cmb_valid,
@@ -31,6 +31,7 @@ module dce_combine_readout (
     // ISSUE
     logic        active;
     logic [4:0]  token;
+    logic [31:0] done_select;      // one-hot copy of token for the row done report
     logic [3:0]  line;
     logic [15:0] line_valid;
     logic [2:0]  bank;
@@ -43,7 +44,7 @@ module dce_combine_readout (
     logic            read_valid;
     logic [3:0]      read_line;
     logic [4:0]      read_token;
-    logic [7:0][7:0] read_bank_select;   // one copy for each element group, zero for a line never written
+    logic [31:0][7:0] read_bank_select;  // one copy for each byte of the line, zero for a line never written
     logic [7:0][31:0] line_element;
     logic [127:0]    rounded_line;
 
@@ -107,7 +108,7 @@ module dce_combine_readout (
     assign issue = active && credit && (!line_has_data || !bank_busy[bank]);
     assign read_address = {token, line[3]};
     assign row_done = issue && (line == 4'd15);
-    assign row_done_token = token;
+    assign row_done_select = done_select;
 
     always_comb begin
         for (int k = 0; k < 8; k++) begin
@@ -131,6 +132,7 @@ module dce_combine_readout (
     always_ff @(posedge clk) begin
         if (start) begin
             token <= start_token;
+            done_select <= 32'd1 << start_token;
             line_valid <= start_line_valid;
         end
     end
@@ -156,8 +158,8 @@ module dce_combine_readout (
         if (issue) begin
             read_line <= line;
             read_token <= token;
-            for (int group = 0; group < 8; group++) begin
-                read_bank_select[group] <= line_has_data ? (8'd1 << bank) : 8'd0;
+            for (int part = 0; part < 32; part++) begin
+                read_bank_select[part] <= line_has_data ? (8'd1 << bank) : 8'd0;
             end
         end
     end
@@ -166,7 +168,10 @@ module dce_combine_readout (
         for (int element = 0; element < 8; element++) begin
             line_element[element] = 32'h0000_0000;
             for (int k = 0; k < 8; k++) begin
-                line_element[element] = line_element[element] | ({32{read_bank_select[element][k]}} & bank_read_data[k][32*element +: 32]);
+                for (int part = 0; part < 4; part++) begin
+                    line_element[element][8*part +: 8] = line_element[element][8*part +: 8]
+                        | ({8{read_bank_select[4*element+part][k]}} & bank_read_data[k][32*element + 8*part +: 8]);
+                end
             end
             rounded_line[16*element +: 16] = round_bf16(line_element[element]);
         end

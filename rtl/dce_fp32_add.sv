@@ -33,7 +33,7 @@ module dce_fp32_add (
     logic [7:0]  align_exponent;
     logic [23:0] align_large;
     logic [23:0] align_small;
-    logic [4:0]  align_shift;          // shift of the kept bits
+    logic [2:0][4:0] align_shift;      // copies of the shift, each for a third of the kept bits
     logic [4:0]  align_sticky_shift;   // copy of the shift for the sticky bits
     logic        align_subtract;
     logic        align_nan;
@@ -42,8 +42,9 @@ module dce_fp32_add (
     logic        align_zero_sign;
 
     // STAGE 2
-    logic [54:0] shifted_small;
+    logic [2:0][54:0] shifted_small;
     logic [54:0] shifted_sticky;
+    logic [25:0] shifted_kept;
     logic [27:0] large_term;
     logic [27:0] small_term;
     logic [27:0] raw_sum;
@@ -55,8 +56,7 @@ module dce_fp32_add (
     logic [7:0]  sum_exponent;
     logic [27:0] sum_value;
     logic [4:0]  sum_leading_zeros;
-    logic [4:0]  sum_shift_high;       // copies of the leading zeros for each half of the shifter
-    logic [4:0]  sum_shift_low;
+    logic [3:0][4:0] sum_shift;        // copies of the leading zeros, each for a quarter of the shifter
     logic        sum_zero;
     logic        sum_nan;
     logic        sum_infinity;
@@ -64,8 +64,7 @@ module dce_fp32_add (
     logic        sum_zero_sign;
 
     // STAGE 3
-    logic [27:0] normalized_high;
-    logic [27:0] normalized_low;
+    logic [3:0][27:0] normalized_part;
     logic [27:0] normalized;
     logic        round_up;
     logic [24:0] rounded;
@@ -112,7 +111,7 @@ module dce_fp32_add (
         align_exponent <= a_larger ? a_exponent : b_exponent;
         align_large <= a_larger ? {!a_zero, a_magnitude[22:0]} : {!b_zero, b_magnitude[22:0]};
         align_small <= a_larger ? {!b_zero, b_magnitude[22:0]} : {!a_zero, a_magnitude[22:0]};
-        align_shift <= (exponent_difference > 8'd31) ? 5'd31 : exponent_difference[4:0];
+        align_shift <= {3{(exponent_difference > 8'd31) ? 5'd31 : exponent_difference[4:0]}};
         align_sticky_shift <= (exponent_difference > 8'd31) ? 5'd31 : exponent_difference[4:0];
         align_subtract <= a_sign ^ b_sign;
         align_nan <= a_nan || b_nan || (a_infinity && b_infinity && (a_sign != b_sign));
@@ -123,11 +122,16 @@ module dce_fp32_add (
 
     // ALIGN
     // The small significand is shifted inside 55 bits so that no bit is lost before the sticky OR.
-    // The kept bits and the sticky bits each have their own copy of the shift, which halves its fanout.
-    assign shifted_small = {align_small, 31'h0000_0000} >> align_shift;
+    // The kept bits and the sticky bits have copies of the shift of their own, which keeps the fanout
+    // of each near 30 select inputs.
+    for (genvar part = 0; part < 3; part++) begin : g_kept
+        assign shifted_small[part] = {align_small, 31'h0000_0000} >> align_shift[part];
+    end
+
+    assign shifted_kept = {shifted_small[2][54:47], shifted_small[1][46:38], shifted_small[0][37:29]};
     assign shifted_sticky = {align_small, 31'h0000_0000} >> align_sticky_shift;
     assign large_term = {1'b0, align_large, 3'b000};
-    assign small_term = {1'b0, shifted_small[54:29], |shifted_sticky[28:0]};
+    assign small_term = {1'b0, shifted_kept, |shifted_sticky[28:0]};
 
     // ADD OR SUBTRACT
     // The larger magnitude is on the left, so the difference is never negative.
@@ -155,8 +159,7 @@ module dce_fp32_add (
         sum_exponent <= align_exponent;
         sum_value <= raw_sum;
         sum_leading_zeros <= leading_zeros;
-        sum_shift_high <= leading_zeros;
-        sum_shift_low <= leading_zeros;
+        sum_shift <= {4{leading_zeros}};
         sum_zero <= (raw_sum == 28'h000_0000);
         sum_nan <= align_nan;
         sum_infinity <= align_infinity;
@@ -165,9 +168,10 @@ module dce_fp32_add (
     end
 
     // NORMALIZE
-    assign normalized_high = sum_value << sum_shift_high;
-    assign normalized_low = sum_value << sum_shift_low;
-    assign normalized = {normalized_high[27:14], normalized_low[13:0]};
+    for (genvar part = 0; part < 4; part++) begin : g_normalize
+        assign normalized_part[part] = sum_value << sum_shift[part];
+        assign normalized[7 * part +: 7] = normalized_part[part][7 * part +: 7];
+    end
     assign exponent_normalized = {2'b00, sum_exponent} + 10'd1 - {5'b00000, sum_leading_zeros};
 
     // ROUND TO NEAREST EVEN
