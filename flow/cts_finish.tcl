@@ -60,7 +60,7 @@ proc point_arrival { iterm } {
 }
 
 # Tree pin near a place whose arrival comes closest to the wanted one; a longer stub costs 0.2 ps/um.
-# The search widens until a pin within 10 ps of the wanted arrival is found.
+# The search widens until a pin within 5 ps of the wanted arrival is found.
 proc best_point { points place wanted } {
   upvar arrivals arrivals
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -81,7 +81,7 @@ proc best_point { points place wanted } {
         set best_miss $miss
       }
     }
-    if { $best != "" && $best_miss <= 10 } {
+    if { $best != "" && $best_miss <= 5 } {
       break
     }
   }
@@ -130,8 +130,8 @@ foreach item $::sram_clock_pins {
 global_connect
 estimate_parasitics -placement
 
-# Two rounds of picking again with the measured delay of each buffer and its stub
-for {set round 0} {$round < 2} {incr round} {
+# Three rounds of picking again with the measured delay of each buffer and its stub
+for {set round 0} {$round < 3} {incr round} {
   set picked {}
   foreach item $sram_buffers {
     lassign $item macro_name buffer point
