@@ -2,7 +2,7 @@
 module dce_dispatch_output #(
     parameter int WIDTH = 312,
     parameter int GROUP_WIDTH = 32,             // bits behind one clock gate
-    parameter int SELECT_WIDTH = 16,            // bits behind one copy of the head select
+    parameter int SELECT_WIDTH = 8,             // bits behind one copy of the head select
     parameter int ADVANCE_COPIES = 3
 ) (
     input  logic                      clk,

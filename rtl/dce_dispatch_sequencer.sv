@@ -39,6 +39,8 @@ module dce_dispatch_sequencer (
     logic [1:0] chunk_count_next;
     logic       round_buffer;
     logic       round_buffer_next;
+    logic       clear_buffer;           // copy of round_buffer for the credit clear
+    logic       other_buffer;           // copy of round_buffer for the credit of the other buffer
     logic [7:0] released [2];
     logic [7:0] released_next [2];
     logic       peer_valid;
@@ -122,14 +124,14 @@ module dce_dispatch_sequencer (
                 released_kept[b][peer_device] = 1'b1;
             end
             released_next[b] = released_kept[b];
-            if (opening && (round_buffer == 1'(b))) begin
+            if (opening && (clear_buffer == 1'(b))) begin
                 released_next[b] = 8'h00;
             end
         end
     end
 
     assign credit_same = &(released_kept[round_buffer] | ~active_devices);
-    assign credit_other = &(released_kept[!round_buffer] | ~active_devices);
+    assign credit_other = &(released_kept[!other_buffer] | ~active_devices);
 
     // TOKEN-IN ACCEPT
     // The accept for each kind of transfer is ready from state alone, and the port's beat field
@@ -169,6 +171,8 @@ module dce_dispatch_sequencer (
             round_open <= 1'b0;
             chunk_count <= 2'd0;
             round_buffer <= 1'b0;
+            clear_buffer <= 1'b0;
+            other_buffer <= 1'b0;
             released[0] <= 8'hFF;
             released[1] <= 8'hFF;
             release_wait <= 1'b0;
@@ -182,6 +186,8 @@ module dce_dispatch_sequencer (
             round_open <= round_open_next;
             chunk_count <= chunk_count_next;
             round_buffer <= round_buffer_next;
+            clear_buffer <= round_buffer_next;
+            other_buffer <= round_buffer_next;
             released[0] <= released_next[0];
             released[1] <= released_next[1];
             held <= held_next;
