@@ -211,6 +211,8 @@ Rules:
 - A beat whose beat field differs from the beat that dispatch expects is discarded and counted as a sequence error
   (``DSP_ERRORS``, interrupt bit 1). Dispatch then waits for a beat 0. After a core reset the source restarts at a chunk
   boundary.
+- A marker inside a chunk is handled like a beat out of order. It is discarded and counted, it does not close the
+  round, and dispatch then waits for a beat 0.
 - A round holds at most 2 chunks, because every sender has 2 slots in each buffer of each receiver. A third chunk in a
   round is discarded whole and counted.
 - Round ``r`` uses buffer ``r mod 2`` at every receiver. A transfer that opens a round (the first chunk, or a marker

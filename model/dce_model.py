@@ -234,7 +234,10 @@ class Dispatch:
         buffer = self.round % 2
         if fields["marker"]:
             if self.expected_beat != 0:
-                raise ValueError("marker inside a chunk has no specified outcome")
+                self.errors += 1
+                self.expected_beat = 0
+                self.discarding = False
+                return None
             self._open()
             self.round += 1
             self.chunks = 0
