@@ -2,7 +2,7 @@
 
 # CI
 ci:
-	MAKE="$(MAKE)" scripts/ci.sh
+	MAKE="$(MAKE)" EQUIVALENCE_CHECK="$(EQUIVALENCE_CHECK)" scripts/ci.sh
 
 # POST-ROUTE CHECKS
 # The project's own checks of the routed design, beside the sign-off command.

@@ -4,6 +4,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 make_command=${MAKE:-make}
+equivalence_check=${EQUIVALENCE_CHECK:?set by checks.mk}
 flow=$root/build/ci-flow
 results=$flow/results/asap7/dce/base
 logs=$root/build/ci-logs
@@ -32,7 +33,7 @@ step model - 300 python3 model/test_model.py &
 (
     step place - 3600 "$make_command" --no-print-directory place-ci BUILD="$flow"
     step def place 900 "$make_command" --no-print-directory "$results/3_place.def" BUILD="$flow"
-    step equivalence place 3600 tools/eqcheck.sh "$results/3_place.odb" "$flow/synth/stages" "$root/build/ci-eqcheck" &
+    step equivalence place 3600 "$equivalence_check" "$results/3_place.odb" "$flow/synth/stages" "$root/build/ci-equivalence" &
     step early def 1800 bash -c 'signoff_run "$@"' - --early "$results/3_place.def" --out build/ci-early &
     step floorplan place 900 env FLOORPLAN_DIR="$flow/floorplan" tools/check_floorplan.sh "$results" \
         "$results/scan_chains.txt" "$root/build/ci-floorplan" &
