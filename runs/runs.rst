@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one run of the layout flow. Slacks are at the slow corner for setup and the fast corner
+for hold, from the flow's own reports (placement estimates, then extracted parasitics after routing).
+Overflow is the global router's count of tracks over the adjusted capacity. Area is the standard
+cell area without fill and macros. The RTL changed between runs 05 and 06 (49,374 synthesized cells
+against 45,763 in run 01), so areas compare only between neighbouring runs of one RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command and commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `01 <01-placement.rst>`_
+     - ``make place place-ci picture`` at cf5a0a0
+     - placement
+     - -15.6
+     - -451.5
+     - not judged
+     - not run
+     - not run
+     - 8,065
+   * - `02 <02-first-route.rst>`_
+     - ``make`` before 2766129
+     - GDS
+     - +76.8
+     - 0
+     - +1.7
+     - 169 tracks, 157 edges
+     - 22
+     - 8,747
+   * - `03 <02-first-route.rst>`_
+     - ``make`` before 2766129, with its fixes
+     - GDS
+     - +27.2
+     - 0
+     - +6.4
+     - 98 tracks, 96 edges
+     - 0
+     - 8,885
+   * - `04 <03-ports-and-slew.rst>`_
+     - ``make`` at 6098a37
+     - GDS, hand-off
+     - +22.0
+     - 0
+     - +8.1
+     - 67 tracks, 66 edges
+     - 0
+     - 8,944
+   * - 05
+     - ``make`` at ce690f3
+     - GDS, hand-off
+     - +38.1
+     - 0
+     - +6.1
+     - not recorded
+     - 0
+     - 8,930
+   * - `06 <04-supply-mesh.rst>`_
+     - ``make`` at 9079090
+     - GDS, hand-off
+     - +35.9
+     - 0
+     - +8.2
+     - 81 tracks, 80 edges
+     - 0
+     - 9,418
