@@ -1308,7 +1308,9 @@ module dce_tb;
 
     // RECEIVE RUN
     task automatic run_receive();
-        logic [31:0] maps [8];
+        logic [31:0]  maps [8];
+        logic         buffer;
+        logic [575:0] chunk_beats [4];
         $readmemh("tests/cases/receive_config.hex", receive_config);
         $readmemh("tests/cases/receive_writes.hex", receive_writes);
         $readmemh("tests/cases/receive_expected.hex", receive_expected);
@@ -1391,6 +1393,62 @@ module dce_tb;
         end
         wait_quiet();
         check_error_counts();
+
+        // Every sender active and every slot of both buffers used, so the rows of each sender meet every expert
+        // in every place of the drain. A buffer is written again only after its release has left.
+        write_register(CTRL, 32'h0);
+        wait_register(STATUS, 32'h7, 32'h7, 200);
+        configure(32'h0000_FF05, 24'hFAC688, maps);
+        enable_engines(3'b111);
+        exp_ready_percent = 70;
+        releases_waited[0] = releases_seen[0];
+        releases_waited[1] = releases_seen[1];
+        for (int round = 0; round < 5; round++) begin
+            buffer = 1'(round % 2);
+            if (round >= 2) begin
+                receive_queue.push_back({WAIT_FOR_RELEASE | (32'(buffer) << 6), 264'd0});
+            end
+            for (int sender = 0; sender < 8; sender++) begin
+                for (int slot = 0; slot < 2; slot++) begin
+                    if (round < 2 || random_peer.chance(60)) begin
+                        queue_peer_chunk(3'(sender), 1'(slot), buffer, 4'(1 + random_peer.below(15)));
+                    end
+                end
+            end
+            for (int sender = 7; sender >= 0; sender--) begin
+                queue_flag(3'(sender), buffer);
+            end
+        end
+        wait_quiet();
+        check_error_counts();
+
+        // A release that waits for dispatch to finish a chunk keeps the stopped receive engine busy, so
+        // SLOT_BASE stays locked until the release has been handed over.
+        for (int beat = 0; beat < 4; beat++) begin
+            chunk_beats[beat] = {token_route({5'd11, 5'd10, 5'd9, 5'd8}, 5'd17, 2'(beat), 1'b0),
+                                 random_block(random_main)};
+        end
+        token_queue.push_back(chunk_beats[0]);
+        token_queue.push_back(chunk_beats[1]);
+        receive_queue.push_back({WAIT_FOR_RELEASE | 32'h40, 264'd0});
+        for (int sender = 0; sender < 8; sender++) begin
+            queue_peer_chunk(3'(sender), 1'b0, 1'b1, 4'(1 << (sender % 4)));
+            queue_flag(3'(sender), 1'b1);
+        end
+        while (receive_queue.size() > 0 || receive_model.expected.size() > 0) begin
+            @(posedge clk);
+        end
+        write_register(CTRL, 32'h5);
+        wait_clk(60);
+        check_register(STATUS, 32'h0, 32'h2);
+        write_register(SLOT_BASE, 32'h00FA_C688, 1'b1);
+        token_queue.push_back(chunk_beats[2]);
+        token_queue.push_back(chunk_beats[3]);
+        queue_marker();
+        wait_register(STATUS, 32'h2, 32'h2, 50);
+        write_register(CTRL, 32'h7);
+        wait_quiet();
+        check_error_counts();
     endtask
 
     function automatic void queue_peer_chunk(logic [2:0] sender, logic slot, logic buffer, logic [3:0] mask,
@@ -1425,7 +1483,8 @@ module dce_tb;
 
     // COMBINE RUN
     task automatic run_combine();
-        logic [31:0] maps [8];
+        logic [31:0]  maps [8];
+        logic [255:0] data;
         $readmemh("tests/cases/combine_beats.hex", combine_beats);
         $readmemh("tests/cases/combine_expected.hex", combine_expected);
 
@@ -1458,6 +1517,20 @@ module dce_tb;
         end
         for (int token = 0; token < 32; token++) begin
             queue_return_row(5'(token), 1, 16'h3F80);
+        end
+        wait_quiet();
+
+        // A row finishes after 8 beats per contribution whatever their beat fields, so lines never updated read 0.
+        cmb_ready_percent = 100;
+        return_valid_percent = 100;
+        for (int token = 0; token < 3; token++) begin
+            for (int beat = 0; beat < 8 * (token + 1); beat++) begin
+                for (int i = 0; i < 16; i++) begin
+                    data[16*i +: 16] = random_bf16(random_main, 110, 140);
+                end
+                return_queue.push_back({6'd0, 2'(token), 3'((token == 0) ? 2 : beat % (2 * token)), 5'(token + 20),
+                                        random_bf16(random_main, 120, 128), data});
+            end
         end
         wait_quiet();
     endtask
