@@ -5,11 +5,12 @@ design = "design.json"
 
 [vars]
 stage = "6_final"   # -D stage=3_place judges the placed layout
+results = "build/flow/results/asap7/dce/base"
 
 [files]
-synth = "build/flow/results/asap7/dce/base/1_2_yosys.v"
-def = "build/flow/results/asap7/dce/base/$stage.def"
-gds = "build/flow/results/asap7/dce/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+def = "$results/$stage.def"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
