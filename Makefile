@@ -172,3 +172,12 @@ clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR) $(FLOORPLAN_DIR) $(STAMPS)
 
 -include checks.mk
+
+# PROTOCOL MODELS
+# Outside CI: the Murphi models of the receive protocol and the combine pipeline.
+.PHONY: model model-faults
+model:
+	$(MAKE) -C model
+
+model-faults:
+	$(MAKE) -C model faults
