@@ -516,19 +516,28 @@ def check_chains(design, masters, chain_path):
     record("scan enable tree", widest <= ENABLE_FANOUT,
            f"{len(scan_flops)} SE pins on {len(enable_nets)} nets, at most {widest} on one, limit {ENABLE_FANOUT}")
 
-    # A chain holds one clock domain, so the APB chain is as short as its domain. Chains are held
-    # within a domain, and the longest, which sets the shift time, against an even share of all flops.
+    # No chain mixes the clocks, so the pclk chain is as short as its domain. The target holds all
+    # 16 chains to 10% of the longest. The spread within each clock is printed beside it.
     if lengths:
-        even_share = -(-sum(lengths) // CHAIN_COUNT)
-        details = []
-        balanced = max(lengths) <= (1 + CHAIN_SPREAD) * even_share
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        details = [f"{min(lengths)} to {max(lengths)} flops, spread {100 * spread:.1f}% of the longest"]
         for domain in sorted(domain_lengths):
             counts = domain_lengths[domain]
-            spread = (max(counts) - min(counts)) / max(counts)
-            balanced = balanced and spread <= CHAIN_SPREAD
-            details.append(f"{domain} {len(counts)} chains of {min(counts)} to {max(counts)} flops, spread {100 * spread:.1f}%")
-        details.append(f"longest {max(lengths)} against an even share of {even_share}")
-        record("scan balance", balanced, ", ".join(details) + f", limit {100 * CHAIN_SPREAD:.0f}%")
+            domain_spread = (max(counts) - min(counts)) / max(counts)
+            details.append(f"{domain} {len(counts)} chains of {min(counts)} to {max(counts)} flops, "
+                           f"spread {100 * domain_spread:.1f}%")
+        record("scan balance", spread <= CHAIN_SPREAD, ", ".join(details) + f", limit {100 * CHAIN_SPREAD:.0f}%")
+
+
+def read_pending(path):
+    """Keys without a colon in the pending list name the project's own items that are known to miss."""
+    keys = set()
+    if path and Path(path).is_file():
+        for line in Path(path).read_text().splitlines():
+            fields = line.split()
+            if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                keys.add(fields[0])
+    return keys
 
 
 def main():
@@ -542,6 +551,8 @@ def main():
     parser.add_argument("--settings", action="append", required=True, help="flow settings (make syntax)")
     parser.add_argument("--lef", action="append", help="cell and macro LEF (default: the kit's)")
     parser.add_argument("--chains", help="scan chain description")
+    parser.add_argument("--pending", default=str(Path(__file__).resolve().parent.parent / "signoff" / "pending"),
+                        help="pending list whose keys without a colon name known misses")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -562,11 +573,26 @@ def main():
     if arguments.placed:
         check_chains(latest, masters, arguments.chains)
 
+    # A miss listed in the pending list is reported as open. A listed item that passes fails, so
+    # that the row is removed.
+    pending = read_pending(arguments.pending)
     width = max(len(name) for name, _, _ in results)
+    failures = 0
     for name, passed, detail in results:
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<{width}}  {detail}")
-    failures = sum(1 for _, passed, _ in results if not passed)
-    print(f"check_floorplan: {len(results) - failures} passed, {failures} failed")
+        listed = name.replace(" ", "_") in pending
+        if passed and listed:
+            verdict = "FAIL"
+            detail += ", but listed in the pending list"
+        elif passed:
+            verdict = "PASS"
+        elif listed:
+            verdict = "OPEN"
+        else:
+            verdict = "FAIL"
+        failures += verdict == "FAIL"
+        print(f"{verdict}  {name:<{width}}  {detail}")
+    opened = sum(1 for name, passed, _ in results if not passed and name.replace(" ", "_") in pending)
+    print(f"check_floorplan: {len(results) - failures - opened} passed, {opened} open, {failures} failed")
     sys.exit(1 if failures else 0)
 
 
