@@ -80,7 +80,8 @@
       "+test=apb_reset",
       "+test=reset_phases",
       "+test=registers",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=drain_twice"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1814,6 +1814,49 @@ module dce_tb;
         check_error_counts();
     endtask
 
+    // Every drain end asks for a release, also when the buffer drains again before its first release has left
+    // because dispatch is inside a chunk. The device is alone, so its own flag completes a buffer.
+    task automatic run_drain_twice();
+        logic [31:0]  maps [8];
+        logic [575:0] chunk_beats [4];
+        logic         buffer;
+        identity_map(maps);
+        configure(32'h0000_0100, 24'hFAC688, maps);
+        peer_flags = 1'b0;
+        peer_releases = 1'b0;
+        peer_data = 1'b0;
+        enable_engines(3'b111);
+        for (int beat = 0; beat < 4; beat++) begin
+            chunk_beats[beat] = {token_route({5'd11, 5'd10, 5'd9, 5'd8}, 5'd21, 2'(beat), 1'b0),
+                                 random_block(random_main)};
+        end
+        token_queue.push_back(chunk_beats[0]);
+        token_queue.push_back(chunk_beats[1]);
+        wait_token_queue_empty();
+        buffer = 1'b1;
+        for (int round = 0; round < 2; round++) begin
+            queue_peer_chunk(3'd0, 1'(round), buffer, 4'b0101);
+            queue_flag(3'd0, buffer);
+            while (receive_queue.size() > 0 || receive_model.expected.size() > 0) begin
+                @(posedge clk);
+            end
+            wait_clk(20);
+
+            // the drain has ended, so the buffer is free although its release has not left
+            receive_model.free(int'(buffer));
+        end
+        expect_equal("releases before the chunk ends", checked_releases, 0);
+        token_queue.push_back(chunk_beats[2]);
+        token_queue.push_back(chunk_beats[3]);
+        wait_for("releases of a buffer drained twice behind one chunk", checked_releases, 2, 300);
+        wait_clk(60);
+        if (receive_model.releases.size() != 0 || dispatch_model.expected.size() != 0) begin
+            fail($sformatf("%0d releases and %0d dispatch messages never left", receive_model.releases.size(),
+                           dispatch_model.expected.size()));
+        end
+        check_error_counts();
+    endtask
+
     // REGISTERS RUN
     task automatic run_registers();
         logic [31:0] maps [8];
@@ -2075,6 +2118,7 @@ module dce_tb;
             "apb_reset": run_apb_reset();
             "registers": run_registers();
             "protocol": run_protocol();
+            "drain_twice": run_drain_twice();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
