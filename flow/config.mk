@@ -27,6 +27,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
 export PDN_TCL = $(DCE_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(DCE_ROOT)/flow/pdn_vias.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 0

@@ -22,7 +22,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The default via arrays of the stacks from M5 to M8 put V6 cuts 34 nm apart, and the rule wants 45.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# A stack as tall as the M8 strap leaves M6 pads 1.5 um tall, over the 640 nm that M6 allows across
+# its direction, so each stack keeps to 4 rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4
 
 # The default via arrays between the two top straps break the cut spacing rule.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -33,4 +35,4 @@ set sram_masters [lsort -unique [lmap macro [find_macros] {[$macro getMaster] ge
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4
