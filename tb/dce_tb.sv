@@ -1304,6 +1304,16 @@ module dce_tb;
         end
         wait_quiet();
         check_error_counts();
+
+        // beats out of order between chunks while releases wait for a boundary
+        for (int i = 0; i < 24; i++) begin
+            queue_chunk(random_experts(1'b1), 5'(random_main.below(32)));
+            token_queue.push_back({token_route(20'd0, 5'd0, 2'(1 + random_main.below(3)), 1'b0), 512'd0});
+            queue_chunk(random_experts(1'b1), 5'(random_main.below(32)));
+            queue_marker();
+        end
+        wait_quiet();
+        check_error_counts();
     endtask
 
     // RECEIVE RUN
@@ -1419,6 +1429,15 @@ module dce_tb;
                 queue_flag(3'(sender), buffer);
             end
         end
+
+        // the receive engine stops and starts again while writes arrive in every cycle
+        receive_valid_percent = 100;
+        repeat (4) begin
+            wait_clk(30 + random_main.below(60));
+            write_register(CTRL, 32'h5);
+            wait_clk(10);
+            write_register(CTRL, 32'h7);
+        end
         wait_quiet();
         check_error_counts();
 
@@ -1517,6 +1536,17 @@ module dce_tb;
         end
         for (int token = 0; token < 32; token++) begin
             queue_return_row(5'(token), 1, 16'h3F80);
+        end
+        wait_quiet();
+
+        // sums that overflow to infinity in every lane
+        for (int contribution = 0; contribution < 4; contribution++) begin
+            for (int beat = 0; beat < 8; beat++) begin
+                for (int i = 0; i < 16; i++) begin
+                    data[16*i +: 16] = random_bf16(random_main, 198, 204) & 16'h7FFF;
+                end
+                return_queue.push_back({6'd0, 2'd3, 3'(beat), 5'd13, 16'h5A00 | 16'(random_main.below(128)), data});
+            end
         end
         wait_quiet();
 
@@ -1630,9 +1660,19 @@ module dce_tb;
 
     task automatic run_apb_reset();
         logic [31:0] maps [8];
+        logic [31:0] value;
         start_mixed_traffic();
         queue_mixed_traffic();
         wait_clk(250);
+
+        // Dispatch-out is held, so beats that dispatch accepted leave after the registers have their defaults,
+        // and receive errors are counted in every cycle while the reset begins.
+        dsp_ready_percent = 0;
+        for (int i = 0; i < 40; i++) begin
+            queue_type3();
+        end
+        receive_valid_percent = 100;
+        wait_clk(20);
 
         // reset the registers alone while traffic flows
         @(posedge pclk);
@@ -1656,7 +1696,15 @@ module dce_tb;
             fail("irq is high after an APB reset");
         end
 
+        // events that the core held when the reset began are lost, and the stopped receive engine makes none
+        repeat (40) begin
+            @(posedge pclk);
+        end
+        check_register(RCV_ERRORS, 32'd0);
+        check_register(IRQ_STATUS, 32'd0, 32'h1);
+
         // engines stop at a boundary and everything accepted leaves
+        dsp_ready_percent = 80;
         wait_register(STATUS, 32'h7, 32'h7, 400);
         wait_clk(40);
         if (dispatch_model.expected.size() != 0 || combine_model.expected.size() != 0) begin
@@ -1669,6 +1717,23 @@ module dce_tb;
         end
         configure(device_register, slot_base_register, maps);
         enable_engines(3'b111);
+        wait_quiet();
+
+        // Events held around the reset may be lost, so the counts start again from what the registers show.
+        // Every event after that must be counted, which needs the handshake to have left its reset state.
+        repeat (20) begin
+            @(posedge pclk);
+        end
+        read_register(RCV_ERRORS, value);
+        receive_error_base = receive_model.errors - int'(value[15:0]);
+        read_register(DSP_ERRORS, value);
+        dispatch_error_base = dispatch_model.errors - int'(value[15:0]);
+        write_register(IRQ_STATUS, 32'h3);
+        receive_irq_base = receive_model.errors;
+        dispatch_irq_base = dispatch_model.errors;
+        for (int i = 0; i < 10; i++) begin
+            queue_type3();
+        end
         queue_mixed_traffic();
         wait_quiet();
         check_error_counts();
