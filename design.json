@@ -67,7 +67,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 4,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
