@@ -19,6 +19,7 @@
     "rtl/dce_event_source.sv",
     "rtl/dce_fp32_add.sv",
     "rtl/dce_fp8_quant.sv",
+    "rtl/dce_input_register.sv",
     "rtl/dce_receive.sv",
     "rtl/dce_receive_drain.sv",
     "rtl/dce_receive_output.sv",

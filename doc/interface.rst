@@ -307,7 +307,9 @@ flags and bitmap are cleared, the buffer is free, and receive asks dispatch to s
 
 Buffers drain in the order of their rounds, so a buffer that completes while the other is complete or draining waits
 for it. This order holds for senders that reuse a buffer only after its release. A sender that writes a buffer again
-before the release has come back to it can have that buffer drained first.
+before the release has come back to it can have that buffer drained first. Every drain gives one release, and
+receive holds up to two releases of one buffer while dispatch is busy, so a buffer that drains again before its first
+release has left is released twice.
 
 A release (type 2) from device ``d`` for buffer ``b`` gives dispatch back its right to open a round on ``b`` at ``d``.
 A release for a buffer that is already free at ``d`` changes nothing.

@@ -71,10 +71,10 @@ module dce_receive (
     logic [5:0]   sram_address [2];
     logic [255:0] read_data [2];
 
-    // RECEIVE-IN SKID BUFFER
-    // The write stage never stalls, so the skid buffer drains every cycle. It is cut into
-    // slices of 32 bits, each with a count of its own. Their handshake flops stay equal, and
-    // the header slice gives them.
+    // RECEIVE-IN REGISTER
+    // The write stage never stalls, so one register stage with a registered ready takes the place
+    // of a skid buffer. It is cut into slices of 32 bits, whose handshake flops stay equal, and the
+    // header slice gives them.
     // The scale is held eight times, because each copy is written to 16 rows of the scale array.
     // The buffer bit has a copy for the table writes, and the mask, token slot and count have one
     // for the writes to buffer 1.
@@ -87,18 +87,16 @@ module dce_receive (
         logic slice_ready;
         logic slice_valid;
 
-        dce_skid_register #(
+        dce_input_register #(
             .WIDTH (SIZE)
         ) u_receive_in (
             .clk           (clk),
             .reset_ready_n (reset_ready_n),
-            .reset_state_n (reset_state_n),
             .accept        (run),
             .in_valid      (rcv_valid),
             .in_ready      (slice_ready),
             .in_data       (beat_in[LOW +: SIZE]),
             .out_valid     (slice_valid),
-            .out_ready     (1'b1),
             .out_data      (beat[LOW +: SIZE])
         );
 

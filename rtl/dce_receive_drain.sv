@@ -59,6 +59,7 @@ module dce_receive_drain (
     logic         issue;
     logic         slot_done;
     logic [1:0]   release_pending;
+    logic [1:0]   release_again;         // the buffer drained again before its release left
     logic         last_drained;
 
     // DRAIN START
@@ -248,13 +249,18 @@ module dce_receive_drain (
     always_ff @(posedge clk) begin
         if (!reset_state_n) begin
             release_pending <= '0;
+            release_again <= '0;
             last_drained <= 1'b0;
         end else begin
             for (int b = 0; b < 2; b++) begin
                 if (drain_end && (drain_buffer == 1'(b))) begin
                     release_pending[b] <= 1'b1;
+                    if (release_pending[b] && !(release_request && release_done && (release_buffer == 1'(b)))) begin
+                        release_again[b] <= 1'b1;
+                    end
                 end else if (release_request && release_done && (release_buffer == 1'(b))) begin
-                    release_pending[b] <= 1'b0;
+                    release_pending[b] <= release_again[b];
+                    release_again[b] <= 1'b0;
                 end
             end
             if (drain_end) begin
