@@ -132,11 +132,14 @@ $(HANDOFF)/dce.lef: $(STAMPS)/handoff | $(RESULTS)/6_final.gds
 
 # SIGN-OFF
 # Both the sign-off run and the block's own checks run, and either failing fails the target.
+# The sign-off command stands on a line of its own, so that 'make -n' only prints it.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
 signoff: gds handoff
-	status=0; \
-	signoff run signoff/dce.toml || status=1; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/dce.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks || touch $(SIGNOFF_FAILED)
+	test ! -f $(SIGNOFF_FAILED)
 
 # CHECKS
 # The flow through placement fails on an unconstrained endpoint, a constraint that matches
