@@ -27,7 +27,7 @@ module dce_receive (
     output logic         protocol_error
 );
 
-    localparam int WIDTH = 364;               // data, scale, header and the copies for the table writes
+    localparam int WIDTH = 367;               // data, scale, header and the copies for the table writes and row address
     localparam int SLICES = 12;
     localparam int HEADER_SLICE = 8;          // bits 287:256, the scale and the header's low bits
 
@@ -39,6 +39,7 @@ module dce_receive (
     logic         beat_table_buffer;
     logic [10:0]  beat_table_fields;
     logic [31:0]  beat_header;
+    logic [2:0]   beat_row_sender;
     logic [1:0]   sram_write;
     logic [5:0]   write_row;
     logic         row_update;
@@ -77,8 +78,8 @@ module dce_receive (
     // header slice gives them.
     // The scale is held eight times, because each copy is written to 16 rows of the scale array.
     // The buffer bit has a copy for the table writes, and the mask, token slot and count have one
-    // for the writes to buffer 1.
-    assign beat_in = {rcv_header[19:9], rcv_header[6], {7{rcv_scale}}, rcv_header, rcv_scale, rcv_data};
+    // for the writes to buffer 1. The sender has a copy for the row address.
+    assign beat_in = {rcv_header[4:2], rcv_header[19:9], rcv_header[6], {7{rcv_scale}}, rcv_header, rcv_scale, rcv_data};
 
     for (genvar s = 0; s < SLICES; s++) begin : g_receive_in
         localparam int LOW = 32 * s;
@@ -111,6 +112,7 @@ module dce_receive (
     assign beat_table_buffer = beat[352];
     assign beat_table_fields = beat[363:353];
     assign beat_header = beat[295:264];
+    assign beat_row_sender = beat[366:364];
 
     // WRITE STAGE
     dce_receive_write u_write (
@@ -121,6 +123,7 @@ module dce_receive (
         .active_devices      (active_devices),
         .beat_valid          (beat_valid),
         .header              (beat_header),
+        .row_sender          (beat_row_sender),
         .table_buffer        (beat_table_buffer),
         .table_fields        (beat_table_fields),
         .scale               (beat_scale),

@@ -7,6 +7,7 @@ module dce_receive_write (
     input  logic [7:0]   active_devices,
     input  logic         beat_valid,
     input  logic [31:0]  header,
+    input  logic [2:0]   row_sender,          // copy of the header's sender for the row address
     input  logic         table_buffer,        // copy of the header's buffer bit for the table writes
     input  logic [10:0]  table_fields,        // copy of header bits 19:9 for the writes to buffer 1
     input  logic [63:0]  scale,               // eight copies, one for each 16 rows
@@ -61,7 +62,7 @@ module dce_receive_write (
     assign slot = header[5];
     assign buffer = header[6];
     assign beat = header[8:7];
-    assign write_row = {slot_base[3 * sender +: 3], slot, beat};
+    assign write_row = {slot_base[3 * row_sender +: 3], slot, beat};
 
     // PROTOCOL CHECK
     assign buffer_busy = complete_bit[buffer] || draining[buffer];
