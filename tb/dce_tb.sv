@@ -165,6 +165,7 @@ module dce_tb;
     bit          release_check_relaxed;
     bit          dispatch_in_chunk;
     int          releases_seen [2];
+    int          releases_counted [2];                 // releases_seen before this clk edge
     int          releases_waited [2];
     int          chunk_messages;
     int          dispatch_error_base;
@@ -367,7 +368,7 @@ module dce_tb;
         end
         while (!receive_presenting && receive_queue.size() > 0 && (receive_queue[0][295:264] & WAIT_FOR_RELEASE) != 0) begin
             buffer = receive_queue[0][264+6];
-            if (releases_seen[buffer] <= releases_waited[buffer]) begin
+            if (releases_counted[buffer] <= releases_waited[buffer]) begin
                 break;
             end
             releases_waited[buffer]++;
@@ -449,6 +450,7 @@ module dce_tb;
         if (dsp_valid && dsp_ready && (!reset_window || judge_window)) begin
             dispatch_seen();
         end
+        releases_counted <= releases_seen;
         dsp_ready <= reset_window || hold_valids_high || random_ready.chance(dsp_ready_percent);
     end
 
