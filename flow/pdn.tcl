@@ -14,9 +14,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # only and dropped most. At 5.4 um from an offset of 1.0 a strap pair stands at each end of the strip.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 
-# The M8 pitch sets how far the M5 straps carry current between via stacks, which gave most of the
-# drop at 21.6 um (43 mV at the slow corner). M8 and M9 carry no signals, so the mesh is dense.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+# The M8 pitch sets how far the M5 straps carry current between via stacks, and how many stacks of
+# at most 4 x 4 cuts feed them. M8 and M9 carry no signals, so the mesh is dense.
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
