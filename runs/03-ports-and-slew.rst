@@ -4,11 +4,16 @@ Port buffers and slew after extraction
 The first sign-off timing run (``signoff run signoff/dce.toml --only slack,electrical,clocks``) on
 run 03 passed every slack item and failed two electrical ones::
 
-    PASS  slack        42 of 42 items passed
-    FAIL  electrical   10 of 13 items passed
+    FAIL  electrical   10 of 13 items passed, 362 s
         fail slew/func/SS: 13 pins over; worst rebuffer2217/A 0.2734 ns (at most 0.25),
              u_dispatch.u_output.gen_group[7].u_spare_gate.u_icg/SE 0.2664 ns (at most 0.25)
         fail port_buffers: 2 ports meet logic with no buffer or pad between: exp_ready, scan_out[1]
+    PASS  slack        42 of 42 items passed, 364 s
+    PASS  clocks       16 of 16 items passed, 2900 s
+    figures: period_ns=0.909 setup_slack_ns=0.038905 hold_slack_ns=0.007622
+
+Sign-off's slacks (+38.9 ps setup, +7.6 ps hold) came within 12 ps of the flow's own final report
+(+27.2 and +6.4 ps).
 
 Cause
 -----
@@ -42,6 +47,6 @@ Before and after
    * - routed hold, fast (ps)
      - +6.4
      - +8.2
-   * - ports without a buffer
-     - 2
-     - 0 by construction, sign-off run pending at the time of writing
+   * - sign-off electrical items passed
+     - 10 of 13
+     - 13 of 13

@@ -73,3 +73,30 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - 81 tracks, 80 edges
      - 0
      - 9,418
+   * - `07 <05-clean-rebuild.rst>`_
+     - ``make`` in a fresh clone at 7eed7b1
+     - GDS, hand-off
+     - +35.9
+     - 0
+     - +8.2
+     - 81 tracks, 80 edges
+     - 0
+     - 9,418
+   * - `08 <06-via-rules.rst>`_
+     - ``make`` at 10e3edd
+     - GDS, hand-off
+     - +12.7
+     - 0
+     - +7.6
+     - 72 tracks, 71 edges
+     - 0
+     - 9,240
+   * - `09 <06-via-rules.rst>`_
+     - ``make`` at 00046ac
+     - GDS, hand-off
+     - +32.4
+     - 0
+     - +4.7
+     - 66 tracks, 65 edges
+     - 0
+     - 9,000
