@@ -112,7 +112,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final | $(RESULTS)/5_route.odb
 	$(ORFS) do-gds
 
 # HANDOFF
-# Each corner's timing view is written in a session of its own.
+# Each corner's timing view is written by a separate run.
 HANDOFF := $(CURDIR)/build/handoff
 
 handoff: $(HANDOFF)/dce.lef

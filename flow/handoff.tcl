@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# One corner is loaded in this session, because with several the fast view takes the slow clock-to-output.
+# Exactly one corner is loaded in this run, because with several the fast view takes the slow clock-to-output.
 set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   error "handoff: load exactly one corner, not '$corner'"
