@@ -7,6 +7,12 @@ COMBINE_LANES ?= 8
 RTL_FILES ?= $(wildcard $(CURDIR)/rtl/*.sv)
 CONSTRAINTS ?= $(CURDIR)/constraints
 SDC := $(CONSTRAINTS)/dce_func.sdc
+
+# The layout steps read the functional constraints with scan_en left free. Held at 0, the scan enable
+# tree has no slew at the timer, so repair never sizes it, and sign-off then finds slow edges at the
+# scan and clock gate enables. Sign-off holds scan_en in each mode by the committed files.
+FLOW_SDC := $(BUILD)/dce_flow.sdc
+FLOW_SDC_EDIT := /^set_case_analysis 0 \[get_ports scan_en\]$$/d
 CONFIG := flow/config.mk
 
 SYNTH_DIR := $(BUILD)/synth
@@ -21,7 +27,7 @@ CELL_LEFS := $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22012
 
 ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) \
-	FLOORPLAN_DIR=$(FLOORPLAN_DIR) SDC_FILE=$(SDC) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PLACE_ROUTE_EXE)
+	FLOORPLAN_DIR=$(FLOORPLAN_DIR) SDC_FILE=$(FLOW_SDC) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PLACE_ROUTE_EXE)
 
 .PHONY: all synth floorplan place cts grt route final gds handoff signoff place-ci picture clean-flow FORCE
 
@@ -38,7 +44,7 @@ $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(TOOL_VALUES) --value "COMBINE_LANES=$(COMBINE_LANES)"
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	@$(STAMP) $@ $< $(CONFIG):-+SYNTHESIS+CELLS+CORNERS+FLOORPLAN flow/floorplan.py flow/pdn.tcl flow/pdn_vias.tcl flow/scan_swap.tcl
+	@$(STAMP) $@ $< $(CONFIG):-+SYNTHESIS+CELLS+CORNERS+FLOORPLAN flow/floorplan.py flow/pdn.tcl flow/pdn_vias.tcl flow/scan_swap.tcl --value "$(FLOW_SDC_EDIT)"
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@$(STAMP) $@ $< $(CONFIG):PLACEMENT flow/scan_stitch.tcl flow/port_buffers.tcl
@@ -78,7 +84,9 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan | $(SYNTH_DIR)/dce.v
 		--macro-lef $(MACRO_LEF) $(foreach lef,$(CELL_LEFS),--cell-lef $(lef)) --output $(FLOORPLAN_DIR)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/dce.v $(RESULTS)/1_2_yosys.v
-	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	sed '$(FLOW_SDC_EDIT)' $(SDC) > $(FLOW_SDC)
+	! cmp -s $(SDC) $(FLOW_SDC) || { echo "floorplan: scan_en is not held in $(SDC)"; exit 1; }
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
 # PLACEMENT
