@@ -36,7 +36,8 @@ module dce_combine #(
     logic                     capture_valid;
     logic [15:0][31:0]        capture_product;
     logic [4:0]               capture_token;
-    logic [31:0]              capture_line_select; // one-hot token for the line-valid array
+    logic [31:0]              capture_line_select; // one-hot token for the line-valid read
+    logic [31:0]              capture_line_set;    // copy of it for the line-valid writes
     logic [31:0]              capture_row_select;  // one-hot token for the row state
     logic [2:0]               capture_index;
     logic [2:0]               capture_line_index;  // copy of capture_index for the line-valid select
@@ -171,6 +172,7 @@ module dce_combine #(
     always_ff @(posedge capture_clk) begin
         capture_token <= beat[276:272];
         capture_line_select <= 32'd1 << beat[276:272];
+        capture_line_set <= 32'd1 << beat[276:272];
         capture_row_select <= 32'd1 << beat[276:272];
         capture_index <= beat[279:277];
         capture_line_index <= beat[279:277];
@@ -280,7 +282,7 @@ module dce_combine #(
                 if (readout_start && (readout_start_token == 5'(t))) begin
                     line_valid[t] <= 16'h0000;
                 end
-                if (decode_issue && step_first_pass && capture_line_select[t]) begin
+                if (decode_issue && step_first_pass && capture_line_set[t]) begin
                     line_valid[t][decode_line] <= 1'b1;
                 end
             end
