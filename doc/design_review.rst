@@ -97,23 +97,24 @@ faults`` at commit cafa6e9.
      - high
      - A channel of about 40 um and a strip of about 20 um, split by cell area, a local read multiplexer per bank
        row, and SRAM clocks about 40 ps ahead of the registers.
-     - runs 01 to 03 (placement and routing), hold at FF in sign-off
-     - open, sign-off hold not yet run
+     - runs 01 to 12 (placement and routing), hold at FF in the whole sign-off of run 12
+     - fixed, hold met at every corner
    * - DR-11
      - Stage balance could not be met: capture, scale and pack stages of 90 to 190 ps stood beside a maximum tree of
        600 to 850 ps.
      - high
      - Stages are cut from gate depth. Dispatch captures, then runs the maximum tree, then converts into the output
        register. Combine issues the read at decode and aligns in the read stage.
-     - stage spread check on routed timing
-     - open, not judged on the current RTL
+     - stage spread check on routed timing (``make checks`` on run 12)
+     - fixed, every judged stage within 5% of the slowest
    * - DR-12
      - A ready that depended on the presented header left return-in at -18 ps from port to port (909 less 450, 450
        and 27 ps).
      - high
-     - Every ready comes from a flop, and each input has a two-entry skid buffer.
-     - bench run ``backpressure``, sign-off timing of the ready ports
-     - fixed in the RTL, port timing open until sign-off
+     - Every ready comes from a flop. Token-in and return-in have two-entry skid buffers, and receive-in, whose
+       write stage takes a beat in every cycle, a register stage.
+     - bench run ``backpressure``, sign-off timing of the ready ports in run 12
+     - fixed
    * - DR-13
      - A repeated expert in a route, or a map that joins two logical experts, left a row with fewer than 4
        contributions. It never finished, and the next token in the slot added into it.

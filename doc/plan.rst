@@ -245,9 +245,12 @@ Each interface's pins are spread over the west edge beside the unit that serves 
 NoC station's order from north to south (token-in, dispatch-out, receive-in, expert-out, return-in, combine-out).
 APB, ``irq``, scan, resets and clocks sit on the north edge.
 
-The power grid has standard-cell rails on M1 and M2 and a mesh on M8 and M9 (1.6 um straps at a 21.6 um pitch). M5
-straps at a 10.8 um pitch carry the via stacks from the rails to the mesh, and a finer M5 grid over each macro reaches
-its M4 supply pins. Signals route on M2 to M7. The grid is fed at its M9 pins.
+The power grid has standard-cell rails on M1 and M2 and a mesh on M8 and M9. M5 straps (0.12 um at a 5.4 um pitch)
+carry via stacks from the rails to the M8 straps (1.2 um at 5.4 um), which the M9 straps (1.6 um at 10.8 um) join.
+Each stack from M5 to M8 keeps to 4 by 4 cuts, because a stack as tall as the M8 strap leaves M6 pads taller than the
+640 nm that M6 allows across its direction. The generate rule from M7 to M8 gives the cuts no M7 enclosure, so a step
+after the grid stretches the M7 pads by 11 nm along the strap. A finer M5 grid over each macro reaches its M4 supply
+pins. Signals route on M2 to M7. The grid is fed at its M9 pins.
 
 Sizes and margins
 -----------------
@@ -429,10 +432,13 @@ What the models found and what we decided:
 Status
 ------
 
-RTL freeze is not yet declared, so the outline is not yet among the locked limits. Still open:
+RTL freeze is declared at commit ef68dd2. Later RTL changes need a failing test or a report as their reason. The
+outline at freeze, from run 12 (``make`` at ef68dd2), is 131.868 by 259.470 um (34,215 um2), with a core of 127.548 by
+255.150 um and 52.1% utilization outside macros and halos at the floorplan. Synthesis of the frozen RTL gives 47,616
+cells with 11,242 registers.
 
-- the scan chain balance across the two clocks
-- the fanout of pipeline registers, for which ``make checks`` on a routed database that no commit names found 284
-  registers over 32 sinks (``u_combine.capture_token`` drives 582)
-- sign-off of setup and hold with parasitics, the power grid and IR drop, and the stage spread on a routed database
-  of a named commit
+Still open:
+
+- the scan chain balance across the two clocks (15 ``clk`` chains of 728 or 729 flops and one ``pclk`` chain of 307,
+  57.9% spread in run 12), because no chain may mix the clocks
+- the items that ``signoff/pending`` lists after the whole sign-off run of run 12

@@ -100,3 +100,30 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - 66 tracks, 65 edges
      - 0
      - 9,000
+   * - `10 <07-whole-signoff.rst>`_
+     - ``make`` at f48800b in a clean worktree, then the whole sign-off
+     - GDS, hand-off, sign-off
+     - +25.8
+     - 0
+     - +7.6
+     - 125 tracks, 118 edges
+     - 0
+     - 9,020
+   * - `11 <07-whole-signoff.rst>`_
+     - ``make`` at 0d360f8 in a clean worktree
+     - GDS, hand-off
+     - +41.8
+     - 0
+     - +6.1
+     - not recorded
+     - not recorded
+     - not recorded
+   * - `12 <07-whole-signoff.rst>`_
+     - ``make`` at ef68dd2 in a clean worktree, then the whole sign-off
+     - GDS, hand-off, sign-off
+     - +29.9
+     - 0
+     - +5.0
+     - 103 tracks, 101 edges
+     - 0
+     - 9,098
