@@ -3,6 +3,9 @@
 include = "signoff/dce.limits.toml"
 design = "design.json"
 
+# The clocks check ran 3,599 s of its 3,600 s time-out on run 12. Patience doubles every time-out.
+patience = 2
+
 [vars]
 stage = "6_final"   # -D stage=3_place judges the placed layout
 results = "build/flow/results/asap7/dce/base"
