@@ -1,0 +1,98 @@
+Whole sign-off
+==============
+
+The whole sign-off command ran first on the layout of run 06 and then, after the fixes below, on runs 10 and 12.
+Each run read a copy of the flow's results or a clean worktree of its commit, so that no later flow run or edit could
+change what was being judged.
+
+Run 06
+------
+
+``signoff run signoff/dce.toml -D results=build/run06`` (layout of ``make`` at 9079090, RTL 548b063). It was stopped
+after an hour, with the clocks check still running. Every other check passed except two:
+
+- ``drc``: 236 markers of M6.W.2 (M6 wider than 640 nm across its direction) and 40 of V7.M7.EN.1 (V7 without its
+  11 nm M7 enclosure), all in the supply stacks from M5 to M8::
+
+      fail rule/M6.W.2: 236 of 'Max. vertical width of M6 : 640nm' at (67.96, 49.36) in dce ...
+      fail rule/V7.M7.EN.1: 40 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+
+  A scan of every supply via in the database found 2,190 M6 pads up to 1.536 um tall and 1,107 stacks whose end cuts
+  had no M7 enclosure. The generate rule from M7 to M8 gives the cuts none. Commit f8974ff keeps each stack to 4 by
+  4 cuts and stretches the M7 pads by 11 nm, and the same scan then finds neither fault. Run 09 halved the M8
+  pitch to win back the drop (see "Supply stacks within the via rules").
+- ``gatesim``: run ``test=protocol`` failed on the routed netlist and passed on the synthesized one. The bench had
+  been edited between the two compiles, which sign-off makes from the working tree, so the routed netlist ran a
+  draft of the bench. The diagnosis also found a race in the bench: the receive-in driver and the dispatch-out
+  monitor shared a release count on the same clock edge, and the simulator ordered them differently for the two
+  netlists. Commit bcf33d1 gives the driver the count from the previous edge. Later runs start from a clean worktree.
+
+A bench run added meanwhile (``test=drain_twice``) found that a buffer drained twice before its first release left
+got one release message. Commit e4b7327 keeps a second pending release for each buffer and replaces the receive-in
+skid buffer, whose spare entry could never fill, by a register stage.
+
+Run 10
+------
+
+``signoff run signoff/dce.toml --record`` in a clean worktree of f48800b, with its own ``make``. It was stopped once
+every check but clocks, sdc, constrained, exceptions, goals and record had finished. DRC now passed, and so did
+gatesim on both netlists. Two misses remained:
+
+- ``electrical``: 17 scan and clock gate enable pins at up to 265 ps against the 250 ps limit, behind a BUFx2 that
+  drives a BUFx12f and 16 enables. The functional constraints hold ``scan_en`` at 0, so the timer gave its tree no
+  slew and repair never sized it. From commit 0d360f8 the layout steps read the constraints with that line taken out.
+  Run 11 (``make`` at 0d360f8) passed electrical, 13 of 13.
+- ``make checks``: 23 bits of ``u_combine.capture_line_select`` drove 33 to 37 sinks, because each selected its
+  token's 16 line-valid bits for the read and enabled the same 16 for the write. Commit ef68dd2 gives the writes
+  their own copy.
+
+Run 12
+------
+
+``signoff run signoff/dce.toml --record`` in a clean worktree of ef68dd2, after its own ``make``. It gave ``SIGNOFF PASS``::
+
+    PASS  slack        42 of 42 items passed, 412 s
+    PASS  drc          3 of 3 items passed, 1145 s
+    PASS  gatesim      24 of 24 items passed, 964 s
+    PASS  clocks       16 of 16 items passed, 3599 s
+    figures: ... setup_slack_ns=0.038127 hold_slack_ns=0.00516 ...
+    SIGNOFF PASS dce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks check took 3,599 s, a second short of its time-out, on one thread for each mode. The configuration now
+sets ``patience = 2``, which doubles every time-out and changes no judgement. The static drop was 1.24% (8.7 mV) at
+the typical corner, and the workload's power 91.2 mW, of which 61.4 mW is the SRAMs' own and added figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 06
+     - run 10
+     - run 12
+   * - router and deck violations (drc)
+     - 276 markers in 2 rules
+     - 0
+     - 0
+   * - slew over the limit (electrical)
+     - 0
+     - 17 pins
+     - 0
+   * - gatesim
+     - 21 of 22
+     - 24 of 24
+     - 24 of 24
+   * - pipeline registers over 32 sinks
+     - 0
+     - 23
+     - 0
+   * - setup slack at SS (flow report)
+     - +35.9 ps
+     - +25.8 ps
+     - +29.9 ps
+   * - hold slack at FF (flow report)
+     - +8.2 ps
+     - +7.6 ps
+     - +5.0 ps
+
+The project's own checks (``make checks``) on run 12 passed 6 of 6. The scan balance stays open in
+``signoff/pending``, as the floorplan check reports.
