@@ -434,11 +434,13 @@ Status
 
 RTL freeze is declared at commit ef68dd2. Later RTL changes need a failing test or a report as their reason. The
 outline at freeze, from run 12 (``make`` at ef68dd2), is 131.868 by 259.470 um (34,215 um2), with a core of 127.548 by
-255.150 um and 52.1% utilization outside macros and halos at the floorplan. Synthesis of the frozen RTL gives 47,616
+255.150 um and 52.1% utilization outside macros and halos at the floorplan. Synthesis of the frozen RTL gives 47,606
 cells with 11,242 registers.
 
 Still open:
 
 - the scan chain balance across the two clocks (15 ``clk`` chains of 728 or 729 flops and one ``pclk`` chain of 307,
   57.9% spread in run 12), because no chain may mix the clocks
-- the items that ``signoff/pending`` lists after the whole sign-off run of run 12
+
+The whole sign-off run on run 12 gave ``SIGNOFF PASS``, and the project's own checks pass apart from the scan
+balance.
