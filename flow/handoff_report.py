@@ -161,8 +161,8 @@ def command_scan(arguments):
             chains[-1]["flops"].append(line.strip().replace("\\", ""))
     if not chains:
         fail(f"{arguments.chains}: no chain")
-    lines = [f"Scan chains of run {arguments.run}, stitched by location; each chain shifts from scan_in[N] to "
-             "scan_out[N] with scan_en at 1", "",
+    lines = [f"Scan chains of run {arguments.run}, stitched in clock leaf order once the tree was built; "
+             "each chain shifts from scan_in[N] to scan_out[N] with scan_en at 1", "",
              f"{'chain':>5}  {'clock':<5} {'flops':>6}  {'in':<12} {'out':<12} first and last flop"]
     for chain in chains:
         if len(chain["flops"]) != chain["length"]:
