@@ -9,8 +9,8 @@ dce,exceptions,14
 dce,hold_slack_ns,0.01375
 dce,max_delays_ns,0.909
 dce,period_ns,0.909
-dce,power_mw,91.7412
+dce,power_mw,91.7841
 dce,setup_slack_ns,0.043626
 dce,synth_cells,47606
 dce,timed_endpoints,52378
-dce,wire_length_um,662961
+dce,wire_length_um,659515
