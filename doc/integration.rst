@@ -5,8 +5,8 @@ The chip carries four copies of ``dce``, one in each compute quadrant, with the 
 station. Every copy is the same hardened block, so one set of views serves all four. What the ports carry is
 specified in "Interface of the dispatch and combine engine".
 
-The figures come from run 13 (``make signoff`` at 5ef5e4a, the whole sign-off run and the project's checks on it)
-and stand in the tables below, each of which names its run.
+The figures come from run 15 (``make`` at b44ed5d, then ``make signoff`` at af349c1: the whole sign-off run, the
+project's checks and the hand-off on it) and stand in the tables below, each of which names its run.
 
 Views
 -----
@@ -47,11 +47,14 @@ derates out, because the top applies its own to the instance. The scan chain ord
 the flow to ``scan_chains.txt`` in its results. ``make checks`` holds the views to the block: the LEF's pins to the
 RTL's ports and their planned edges and layers, each Liberty view to the block's own port timing within 5 ps, and
 each generated SDC, read with the netlist and SPEF in a fresh timer session, to the sign-off slacks within 3 ps.
+On run 15 the slow view missed the 5 ps by 0.9 ps: it is 5.9 ps pessimistic on the setup of ``apb_pwdata[0]``, and
+up to 4.9 ps on other inputs that reach many registers ("Hand-off of run 15" in ``runs/``). No sampled port was more
+than 0.33 ps optimistic in setup. The typical and fast views and every generated SDC passed.
 
 Outline and orientation
 -----------------------
 
-.. list-table:: Outline, run 13
+.. list-table:: Outline, run 15
    :header-rows: 1
 
    * - quantity
@@ -79,7 +82,7 @@ The pins sit on the die edge, spread evenly and alternating between their two la
 least significant bit first from the north. The spans below are for R0, and under MY the north pins mirror in x. The
 pin placement file gives every position.
 
-.. list-table:: Pins, run 13
+.. list-table:: Pins, run 15
    :header-rows: 1
 
    * - interface
@@ -189,7 +192,7 @@ The supply pins are the M9 straps, 12 for ``VDD`` and 12 for ``VSS``, each 1.6 u
 Each net repeats every 10.8 um. The quadrant grid feeds the block through these straps. We computed the block's drop
 with every strap held at the supply, so the chip grid must land on every one of them.
 
-.. list-table:: M9 supply straps, x of the west edge of each strap, run 13
+.. list-table:: M9 supply straps, x of the west edge of each strap, run 15
    :header-rows: 1
 
    * - orientation
@@ -210,21 +213,21 @@ k runs from 0 to 11 in both cases.
 The limit is 3% static drop per rail, and the drops of the chip grid and the block add. Whatever the block takes is
 therefore lost to the chip.
 
-.. list-table:: Power and static drop at TT on the workload, run 13
+.. list-table:: Power and static drop at TT on the workload, run 15 (sign-off ``power`` and ``ir``)
    :header-rows: 1
 
    * - quantity
      - value
    * - power of one copy
-     - 91.7 mW, of which 61.4 mW is the SRAMs' own and added figures (estimate)
+     - 91.8 mW, of which 61.4 mW is the SRAMs' own and added figures (estimate)
    * - ``VDD`` drop in the block
-     - 1.03% (7.2 mV)
+     - 1.15% (8.0 mV)
    * - ``VDD`` drop left to the chip grid
-     - 1.97% (13.8 mV)
+     - 1.85% (13.0 mV)
    * - ``VSS`` drop in the block
-     - 1.15% (8.1 mV)
+     - 1.05% (7.3 mV)
    * - ``VSS`` drop left to the chip grid
-     - 1.85% (12.9 mV)
+     - 1.95% (13.7 mV)
 
 Clocks
 ------
@@ -237,7 +240,7 @@ The chip tree should balance the registers that talk to the block against the bl
 the port budgets are counted from it (see Port budgets). The SRAM clock pins are hung about 40 ps ahead of the
 registers inside the block and play no part in this.
 
-.. list-table:: Clock arrival at the block's registers from the clock pin, run 13 sign-off timing
+.. list-table:: Clock arrival at the block's registers from the clock pin, run 15 (``reports/clock_CORNER.rpt``)
    :header-rows: 1
 
    * - corner
@@ -246,20 +249,24 @@ registers inside the block and play no part in this.
      - ``pclk`` mean
      - ``pclk`` range
    * - SS
-     - 283.4 ps
-     - 267.5 to 305.1 ps
-     - 110.0 ps
-     - 105.4 to 111.2 ps
+     - 303.0 ps
+     - 288.1 to 326.2 ps
+     - 117.9 ps
+     - 111.0 to 119.3 ps
    * - TT
-     - 211.9 ps
-     - 199.0 to 229.9 ps
-     - 80.9 ps
-     - 78.3 to 82.1 ps
+     - 226.0 ps
+     - 212.0 to 245.2 ps
+     - 86.5 ps
+     - 82.3 to 88.0 ps
    * - FF
-     - 171.1 ps
-     - 158.4 to 186.8 ps
-     - 63.9 ps
-     - 62.6 to 65.3 ps
+     - 182.0 ps
+     - 168.2 to 198.6 ps
+     - 68.2 ps
+     - 65.7 to 69.9 ps
+
+These are late arrivals of the rising edge with the constraints' 5% late derate on cells and wires, each corner
+timed in a session of its own, with the clock pin driven by a BUFx2_ASAP7_75t_L. Without the derate the arrivals are
+about 5% less. The SRAM clock pins arrive 44.0 ps (SS), 32.8 ps (TT) and 26.5 ps (FF) ahead of the registers' mean.
 
 We assume a setup uncertainty of 27 ps on ``clk`` and 150 ps on ``pclk``, and a hold uncertainty of 8 ps on
 both. Every input, the clocks included, is timed as driven by a BUFx2_ASAP7_75t_L, and every output as loaded with
@@ -310,7 +317,7 @@ enable of every clock gate through a buffer tree. In the shift mode both ``clk``
 and each must be pulsed, because chain 15 shifts on ``pclk``. With ``scan_en`` at 0 the functional constraints apply,
 and no capture mode is constrained on its own.
 
-.. list-table:: Scan chains, run 13
+.. list-table:: Scan chains, run 15
    :header-rows: 1
 
    * - chains

@@ -447,7 +447,9 @@ outline at freeze, from run 12 (``make`` at ef68dd2), is 131.868 by 259.470 um (
 255.150 um and 52.1% utilization outside macros and halos at the floorplan. Synthesis of the frozen RTL gives 47,606
 cells with 11,242 registers.
 
-The whole sign-off run on run 12 gave ``SIGNOFF PASS``. Run 13 keeps its placement, stitches the chains again in
-clock leaf order, evens out the clock leaves and repairs hold on the routed wires. Its whole sign-off run gave
-``SIGNOFF PASS`` with +45.3 ps of setup at SS and +13.5 ps of hold at FF, and the project's own checks passed on it,
-the scan balance included under the rule restated in DFT.
+The whole sign-off run on run 12 gave ``SIGNOFF PASS``. Run 13 kept its placement, stitched the chains again in clock
+leaf order, evened out the clock leaves and repaired hold on the routed wires. Run 15 is the same flow with the chains
+taken by name, and a second build of its stages from the same placement gave the same results byte for byte. Its whole
+sign-off run gave ``SIGNOFF PASS`` with +43.6 ps of setup at SS and +13.75 ps of hold at FF. The project's own checks
+passed on it, the scan balance included under the rule restated in DFT, except one item of the views check: the slow
+timing view is 5.9 ps pessimistic on one input's setup, against the 5 ps allowed.

@@ -2,8 +2,11 @@ Release 1.0 of the dispatch and combine engine
 ==============================================
 
 Release 1.0 is the ``dce`` block hardened flat on ASAP7 at 909 ps from the RTL frozen at commit ef68dd2, with
-``COMBINE_LANES`` at 8. Its layout is that of run 13. The whole sign-off run on run 13 gave ``SIGNOFF PASS``, and the
-project's own checks passed on it. The release run is recorded in "Whole sign-off" in ``runs/``.
+``COMBINE_LANES`` at 8. The release commit is 0e1a69b. Its layout is that of run 15, and a second build of run 15's
+stages from the same placement gave the same results byte for byte. The whole sign-off run on run 15 gave ``SIGNOFF
+PASS``, and the project's own checks passed on it except one item of the views check (see Known weaknesses). ``make
+signoff SIGNOFF_ARGS=--release`` in a clean worktree of 0e1a69b gave ``SIGNOFF PASS`` with its figures equal to the
+record, and met the release bars. The sign-off and release runs are recorded in "Whole sign-off" in ``runs/``.
 
 Contents
 --------
@@ -24,24 +27,24 @@ Contents
 Figures
 -------
 
-.. list-table:: Run 13 (``make signoff`` at 5ef5e4a in a clean worktree: the flow, the whole sign-off run and ``make checks``)
+.. list-table:: Run 15 (``make signoff SIGNOFF_ARGS=--record`` at af349c1 in a clean worktree)
    :header-rows: 1
 
    * - figure
      - target
-     - run 13
+     - run 15
    * - setup slack at SS with 5% OCV
      - at least 0
-     - +45.3 ps in ``func`` and ``shift``
+     - +43.6 ps in ``func``, +99.3 ps in ``shift``
    * - hold slack
      - at least 0
-     - +13.5 ps at FF, +20.1 ps at TT, +29.6 ps at SS
+     - +13.75 ps at FF, +20.0 ps at TT, +32.6 ps at SS, in both modes
    * - die
      - at most 34,216 um2
      - 131.868 by 259.470 um (34,216 um2)
    * - cells
      - about 50,000
-     - 47,606 after synthesis, 60,347 placed
+     - 47,606 after synthesis, 60,260 placed
    * - combine sustained rate
      - at least 90%
      - 99.5%
@@ -53,19 +56,19 @@ Figures
      - 6 cycles, no spread
    * - stage spread
      - every judged stage within 20% of the slowest
-     - dispatch 97.3% to 100%, combine 92.0% to 100%
+     - dispatch 95.2% to 100%, combine 93.2% to 100%
    * - longest scan chain
      - at most 5% over an even share
      - 729 against 702.5, 3.8% over
    * - SLVT share
      - at most 32%
-     - 15.8%
+     - 15.5%
    * - static drop
      - at most 3% per rail
-     - 1.15% on ``VSS``, 1.03% on ``VDD``, at TT (estimate)
+     - 1.15% on ``VDD``, 1.05% on ``VSS``, at TT (estimate)
    * - power on the workload
      -
-     - 91.7 mW (estimate)
+     - 91.8 mW (estimate)
 
 Known weaknesses and estimates
 ------------------------------
@@ -78,14 +81,17 @@ Known weaknesses and estimates
   10% spread (DR-17), and the paths from the output registers to dispatch-out and combine-out are shown but not
   judged as stages (DR-18).
 - The sign-off run had nothing to judge for antennas, because the kit has no antenna rules.
-- DRC ran on 73 of the die's 364 windows, and 41,269 markers in 15 rules that stock blocks also break were not
+- DRC ran on 73 of the die's 364 windows, and 40,060 markers in 16 rules that stock blocks also break were not
   judged. ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins and extracted no device. The GDS has no
   SRAM layout.
-- The equivalence of the routed netlist to the RTL was compared with ``scan_en`` at 0, and 108 of 37,281 compare
+- The equivalence of the routed netlist to the RTL was compared with ``scan_en`` at 0, and 205 of 37,281 compare
   points rest on 20,000 random cycles rather than a proof.
 - Two control mutants survived, one in the combine readout and one in the read-stage compare of the in-flight table.
   Both were argued equivalent at the specified configuration, and neither argument is a proof.
 - The bench cannot catch a map-write refusal that drops only the pending start term, because that term matters only
   when ``clk`` is slower than about 3.3 ns or stopped. The planted fault is the refusal on the idle bit alone.
-- Hold at FF has +13.5 ps of margin, set by the shift links on one clock leaf, and a flat chip top may read 4 to 6 ps
-  less.
+- Hold at FF has +13.75 ps of margin, set by the shift links on one clock leaf, and a flat chip top may read 4 to 6
+  ps less.
+- The slow timing view is 5.9 ps pessimistic on the setup of ``apb_pwdata[0]``, against the 5 ps that the views check
+  allows, and up to 4.9 ps on other inputs that reach many registers. That item of ``make checks`` fails and stays
+  open. The cause in the view writer was not found ("Hand-off of run 15" in ``runs/``).

@@ -130,3 +130,59 @@ stimulus that tells them apart from the design, so no test was added:
 A bench run with both mutants and shadow checks added by hand passed every run, with 308 cycles of a full pending
 register and 14,553 cycles of a read-stage token equal to the decode token compared. This supports the arguments and
 does not prove them.
+
+Run 15
+------
+
+Run 15 is the layout of the release. Its sign-off figures were first recorded by a run of the slack and placement
+checks alone ("Hold margin and clock tree"). Then ``make signoff SIGNOFF_ARGS=--record`` ran in a clean worktree of
+af349c1, whose build held run 15's results, so the flow rebuilt nothing and only the hand-off was written again. It
+took 107 minutes and gave ``SIGNOFF PASS`` (excerpt)::
+
+    PASS  slack        42 of 42 items passed, 664 s
+    PASS  drc          3 of 3 items passed, 1578 s
+    PASS  mutants      2 of 2 items passed, 1602 s
+    PASS  clocks       16 of 16 items passed, 5852 s
+    PASS  faults       9 of 9 items passed, 199 s
+    figures: ... power_mw=91.784 period_ns=0.909 setup_slack_ns=0.043626 hold_slack_ns=0.01375 ...
+    SIGNOFF PASS dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every planted fault of the design review failed the bench, as it must. Of the record's figures only the power (91.741
+to 91.784 mW) and the wire length (662,961 to 659,515 um) moved. Both had been recorded on run 13, because a run of
+the slack and placement checks renews only their own figures. The mutant check left the same two control mutants
+alive as on run 13.
+
+``make checks`` then passed 6 of its 7 steps. The views step failed one item::
+
+    latency      pass    187 s
+    stages       pass    119 s
+    routed       pass      9 s
+    floorplan    pass     17 s
+    scan_shift   pass      3 s
+    xcheck       pass      3 s
+    views        fail    218 s  exit 1
+    views: FAIL  Liberty slow     1 of 106 figures off by more than 5.0 ps, such as apb_pwdata[0] setup 2669.5 against 2675.4 ps
+
+The slow view is pessimistic there, and "Hand-off of run 15" gives what we found. So ``make signoff`` ended with an
+error although sign-off passed. The views check was not changed.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release RUN=15`` in a clean worktree of 0e1a69b, the release commit, which holds the
+record written above. The flow again rebuilt nothing. The sign-off run compared its figures with the record and
+passed the release bars (excerpt)::
+
+    PASS  slack        42 of 42 items passed, 463 s
+    PASS  mutants      2 of 2 items passed, 1226 s
+    PASS  clocks       16 of 16 items passed, 6055 s
+    PASS  faults       9 of 9 items passed, 311 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=91.784 period_ns=0.909 setup_slack_ns=0.043626 hold_slack_ns=0.01375 ...
+    SIGNOFF PASS dce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure matched the record to the digits that the run prints. The clocks check took 6,055 s against its
+time-out of 7,200 s. ``make checks`` then gave the same result as in the run before: 6 of 7 steps passed, and the
+views step failed only on the slow view's setup of ``apb_pwdata[0]`` (5.9 ps against 5.0 ps). ``make handoff`` wrote
+the views and reports again, with the manifest naming 0e1a69b and run 15. The whole command took 113 minutes and
+ended with an error, because of that one failed check.

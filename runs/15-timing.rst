@@ -1,9 +1,10 @@
 Sign-off timing of run 15
 =========================
 
-Excerpts of the release run on run 15 (``make signoff SIGNOFF_ARGS=--release`` in a clean worktree of e81556f), from
-its reports ``timing/func/SS/setup.rpt`` and ``timing/MODE/FF/hold.rpt`` and the slack lines of ``sta.tsv``. Slacks
-are in ns, with parasitics extracted from the final layout and 5% OCV.
+Excerpts of the release run on run 15 (``make signoff SIGNOFF_ARGS=--release`` in a clean worktree of 0e1a69b), from
+its reports ``timing/func/SS/setup.rpt`` and ``timing/MODE/FF/hold.rpt`` and the slack lines of ``sta.tsv``. The
+sign-off run with ``--record`` at af349c1 gave the same slacks. Slacks are in ns, with parasitics extracted from the
+final layout and 5% OCV.
 
 Setup at SS, ``func``
 ---------------------
