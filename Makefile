@@ -63,7 +63,7 @@ $(STAMPS)/final: $(STAMPS)/route FORCE
 
 $(STAMPS)/handoff: $(STAMPS)/final FORCE
 	@$(STAMP) $@ $< Makefile:HANDOFF flow/handoff.tcl flow/handoff_extract.tcl flow/handoff_sdc.tcl flow/handoff_sdc.py \
-		flow/timing_libs.tcl flow/handoff_report.py flow/clock_report.tcl $(CONSTRAINTS)/dce_func.sdc \
+		flow/timing_libs.tcl flow/handoff_report.py flow/clock_report.tcl tools/view_timing.tcl $(CONSTRAINTS)/dce_func.sdc \
 		$(CONSTRAINTS)/dce_shift.sdc
 
 FORCE:
@@ -130,6 +130,7 @@ HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
 HANDOFF_JOBS ?= $(NUM_CORES)
 HANDOFF_EXTRACTOR ?= openroad
+HANDOFF_VIEW_TCL := $(CURDIR)/tools/view_timing.tcl
 
 # The run label (make handoff RUN=13) is kept with the views it was given to.
 RUN ?= unlabelled
@@ -177,7 +178,7 @@ $(HANDOFF_WORK)/dce_views.sdc: $(HANDOFF_WORK)/started
 
 $(HANDOFF)/dce_%.lib: $(HANDOFF)/dce.spef $(HANDOFF_WORK)/dce_views.sdc
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$* CORNERS=$* \
-		OPENROAD_EXE=$(PLACE_ROUTE_EXE) HANDOFF_SDC=$(HANDOFF_WORK)/dce_views.sdc > /dev/null
+		OPENROAD_EXE=$(PLACE_ROUTE_EXE) HANDOFF_SDC=$(HANDOFF_WORK)/dce_views.sdc HANDOFF_VIEW_TCL=$(HANDOFF_VIEW_TCL) > /dev/null
 
 $(HANDOFF)/dce.lef $(HANDOFF)/dce.v: $(HANDOFF)/dce_slow.lib ;
 

@@ -15,6 +15,8 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_DIR)/dce.spef
 set_propagated_clock [all_clocks]
+# The timer's own settings for the views (HANDOFF_VIEW_TCL), so that they time each arc as sign-off does.
+source $::env(HANDOFF_VIEW_TCL)
 write_timing_model -scene $corner $output/dce_$corner.lib
 
 # ABSTRACT AND NETLIST
