@@ -315,3 +315,9 @@ model:
 
 model-faults:
 	$(MAKE) -C model faults
+
+# FORMAL
+# The two mutants that survive sign-off's mutant check, each against its unit, with a bad mutant beside each.
+.PHONY: formal
+formal:
+	DCE_FORMAL_BUILD=$(CURDIR)/build/formal tests/formal/run.sh

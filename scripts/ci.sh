@@ -8,7 +8,7 @@ equivalence_check=${EQUIVALENCE_CHECK:?set by checks.mk}
 flow=$root/build/ci-flow
 results=$flow/results/asap7/dce/base
 logs=$root/build/ci-logs
-steps=(function model place def equivalence early floorplan xcheck scan_shift)
+steps=(function model formal place def equivalence early floorplan xcheck scan_shift)
 
 mkdir -p "$logs"
 rm -f "$logs"/*.status "$logs"/*.log
@@ -28,6 +28,7 @@ export -f signoff_run
 # FUNCTION AND MODEL
 step function - 5400 bash -c 'signoff_run "$@"' - --only lock,design,bench,mutants,coverage --out build/ci-signoff &
 step model - 300 python3 model/test_model.py &
+step formal - 2400 env DCE_FORMAL_BUILD="$root/build/ci-formal" tests/formal/run.sh &
 
 # FLOW THROUGH PLACEMENT AND ITS CHECKS
 (
