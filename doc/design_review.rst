@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, and again after the receive protocol and the reset
 scheme were designed. DR-17 and DR-18 were found when the routed design of run 12 was held to the plan's targets, and
-restate those targets. Each row is a fault shown with a concrete case. The fixes are specified in "Interface of the
+restate those targets. DR-19 came from the formal check of the two mutants that survive sign-off's mutant check.
+Each row is a fault shown with a concrete case. The fixes are specified in "Interface of the
 dispatch and combine engine" and in the plan. A test is named only where its check exists in the testbench, a model or
 a script today. The measured figures come from ``python3 scripts/check_latency.py`` at commit cafa6e9, which runs the
 combine latency probe and the bench's workload run. Every bench run named below passes at commit 2834e15 (``signoff
@@ -214,3 +215,15 @@ cafa6e9.
        boundary.
      - stage spread check ``scripts/check_stages.py``, port budgets in the sign-off timing of run 12
      - fixed (rule restated)
+   * - DR-19
+     - A ``rst_n`` pulse that falls and rises between two rising edges of ``clk`` gives the readies and valids a
+       reset of one cycle, and the state reset follows a cycle later. In the cycle between, the combine readout
+       loads the odd line of the row being discarded and raises ``cmb_valid`` again. The next row then overruns
+       the pending register while ``cmb_ready`` is low, and a line is lost. The bench holds every reset for at
+       least five cycles, so it never made such a pulse.
+     - medium
+     - The interface requires each reset to stay low across at least two rising edges of its own clock. The RTL
+       is frozen, so the synchronizer was not changed to stretch a short pulse.
+     - formal task ``pending`` of ``tests/formal/run.sh`` (the readout proven equal to its surviving mutant under
+       the rule) and ``pending_short`` (the counterexample without it)
+     - rule stated, RTL unchanged

@@ -490,6 +490,10 @@ Each domain has a reset synchronizer in which only the first flop is cleared asy
 flops. Readies and valids take their reset from the third flop and all other state from the fourth, so every flop sees
 the reset at a known edge, and a ready is low before the state behind it is cleared.
 
+Each reset must stay low across at least two rising edges of its own clock (``rst_n`` of ``clk``, ``presetn`` of
+``pclk``). A shorter pulse gives the readies and valids a reset of one cycle that ends before the state reset begins,
+and in that cycle the combine readout can send a beat of a row that the reset discards (review case DR-19).
+
 Each reset is also passed into the other domain as a notice that stays asserted until its echo has come back. A reset
 pulse shorter than a period of the other clock is therefore still seen there. The event handshake stays idle until the
 notice has gone round both domains, because a side that resumed earlier could meet a request or acknowledge left from
