@@ -47,9 +47,10 @@ derates out, because the top applies its own to the instance. The scan chain ord
 the flow to ``scan_chains.txt`` in its results. ``make checks`` holds the views to the block: the LEF's pins to the
 RTL's ports and their planned edges and layers, each Liberty view to the block's own port timing within 5 ps, and
 each generated SDC, read with the netlist and SPEF in a fresh timer session, to the sign-off slacks within 3 ps.
-On run 15 the slow view missed the 5 ps by 0.9 ps: it is 5.9 ps pessimistic on the setup of ``apb_pwdata[0]``, and
-up to 4.9 ps on other inputs that reach many registers ("Hand-off of run 15" in ``runs/``). No sampled port was more
-than 0.33 ps optimistic in setup. The typical and fast views and every generated SDC passed.
+On run 15, with the views of ef16f01, every item passed. The views are within 3.1 ps (slow), 3.5 ps (fast) and 3.4
+ps (typical) of the block on the sampled ports, and where they differ they ask more setup than the block needs. The
+views of release 1.0 (0e1a69b) were up to 5.9 ps pessimistic at SS, because the router's timer wrote them with the
+inputs of one gate on one net taken as switching together ("Hand-off of run 15" in ``runs/``).
 
 Outline and orientation
 -----------------------
@@ -289,8 +290,9 @@ ports keep their budgets, and the scan ports have 400 ps against either clock in
 Reset and enable sequence
 -------------------------
 
-Both resets act through synchronizers, so each clock must run while its reset is asserted. Software brings a copy up
-as follows:
+Both resets act through synchronizers, so each clock must run while its reset is asserted, and each reset must stay
+low across at least two rising edges of its own clock. A shorter ``rst_n`` pulse can make the combine readout send a
+beat of a discarded row (review case DR-19). Software brings a copy up as follows:
 
 #. Assert ``rst_n`` and ``presetn``, then release them in either order.
 #. Wait for the fourth ``pclk`` edge after ``presetn`` rises. Until then reads return the defaults and writes are

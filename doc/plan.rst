@@ -203,7 +203,9 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. Every c
 Each domain has a reset synchronizer (``dce_reset_sync``) whose first flop clears asynchronously, followed by three
 plain flops. Readies and valids take their reset from the third flop and all other state from the fourth. Only the
 first flop sees the asynchronous edge, so every other flop sees the reset at a known clock edge and a ready is low
-one edge before the state behind it is cleared.
+one edge before the state behind it is cleared. A pulse that spans no rising edge gives the readies a reset of one cycle
+that ends before the state reset begins, so the interface requires each reset to stay low across at least two rising
+edges of its clock (DR-19).
 
 What a reset of one domain alone does to every beat in flight:
 
@@ -377,7 +379,8 @@ Verification plan
    * - message protocol and combine hazards
      - the Murphi models, ``make model``
    * - coverage and mutants
-     - the sign-off command's bench, coverage and mutant checks
+     - the sign-off command's bench, coverage and mutant checks, and ``make formal``, which proves the surviving
+       mutants equal to the design
    * - combine and dispatch latency
      - ``scripts/check_latency.py`` (a probe of every accumulator write, and the workload run)
    * - stage spread and clock skew
@@ -451,5 +454,5 @@ The whole sign-off run on run 12 gave ``SIGNOFF PASS``. Run 13 kept its placemen
 leaf order, evened out the clock leaves and repaired hold on the routed wires. Run 15 is the same flow with the chains
 taken by name, and a second build of its stages from the same placement gave the same results byte for byte. Its whole
 sign-off run gave ``SIGNOFF PASS`` with +43.6 ps of setup at SS and +13.75 ps of hold at FF. The project's own checks
-passed on it, the scan balance included under the rule restated in DFT, except one item of the views check: the slow
-timing view is 5.9 ps pessimistic on one input's setup, against the 5 ps allowed.
+passed on it, the scan balance included under the rule restated in DFT. The views check passed once the views were
+written with each gate input timed on its own, as sign-off times them (commit ef16f01).

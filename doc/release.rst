@@ -1,12 +1,23 @@
-Release 1.0 of the dispatch and combine engine
+Release 1.1 of the dispatch and combine engine
 ==============================================
 
-Release 1.0 is the ``dce`` block hardened flat on ASAP7 at 909 ps from the RTL frozen at commit ef68dd2, with
-``COMBINE_LANES`` at 8. The release commit is 0e1a69b. Its layout is that of run 15, and a second build of run 15's
-stages from the same placement gave the same results byte for byte. The whole sign-off run on run 15 gave ``SIGNOFF
-PASS``, and the project's own checks passed on it except one item of the views check (see Known weaknesses). ``make
-signoff SIGNOFF_ARGS=--release`` in a clean worktree of 0e1a69b gave ``SIGNOFF PASS`` with its figures equal to the
-record, and met the release bars. The sign-off and release runs are recorded in "Whole sign-off" in ``runs/``.
+Release 1.1 is the ``dce`` block hardened flat on ASAP7 at 909 ps from the RTL frozen at commit ef68dd2, with
+``COMBINE_LANES`` at 8. Its layout is that of run 15, as in release 1.0, and a second build of run 15's stages from
+the same placement gave the same results byte for byte. ``make signoff SIGNOFF_ARGS=--record`` in a clean worktree
+of ef16f01 gave ``SIGNOFF PASS`` on run 15, and the project's own checks all passed on it. The sign-off runs are
+recorded in "Whole sign-off" in ``runs/``.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 (commit 0e1a69b) has the same layout, RTL and figures. These changed:
+
+- The timing views are written with each input of a gate timed on its own, as sign-off times them. The slow view of
+  1.0 asked up to 5.9 ps more setup than the block needs (``apb_pwdata[0]``) and failed the views check. The views of
+  1.1 are within 3.5 ps of the block at every corner ("Hand-off of run 15" in ``runs/``).
+- The interface requires each reset to stay low across at least two rising edges of its own clock (review case
+  DR-19). A shorter ``rst_n`` pulse lets the combine readout send a beat of a discarded row.
+- ``make formal`` proves the two mutants that survive sign-off's mutant check equal to the design, and runs in CI.
 
 Contents
 --------
@@ -20,14 +31,15 @@ Contents
 - The interface specification, the plan, the design review and the integration notes in ``doc/``, and the run records
   in ``runs/``.
 - The project's own checks (latency, stage spread, fanout, SLVT share, floorplan and scan, scan shift, four-state,
-  hand-off views), run by ``make checks``, and ``make ci``.
+  hand-off views), run by ``make checks``, the formal checks of the surviving mutants (``make formal``), and ``make
+  ci``.
 - Nine faults of the design review, put back by patches in ``tests/cases/``, which every whole sign-off run plants
   and the bench must catch.
 
 Figures
 -------
 
-.. list-table:: Run 15 (``make signoff SIGNOFF_ARGS=--record`` at af349c1 in a clean worktree)
+.. list-table:: Run 15 (``make signoff SIGNOFF_ARGS=--record`` at ef16f01 in a clean worktree)
    :header-rows: 1
 
    * - figure
@@ -84,14 +96,16 @@ Known weaknesses and estimates
 - DRC ran on 73 of the die's 364 windows, and 40,060 markers in 16 rules that stock blocks also break were not
   judged. ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins and extracted no device. The GDS has no
   SRAM layout.
-- The equivalence of the routed netlist to the RTL was compared with ``scan_en`` at 0, and 205 of 37,281 compare
-  points rest on 20,000 random cycles rather than a proof.
-- Two control mutants survived, one in the combine readout and one in the read-stage compare of the in-flight table.
-  Both were argued equivalent at the specified configuration, and neither argument is a proof.
+- The equivalence of the routed netlist to the RTL was compared with ``scan_en`` at 0, and 109 of 37,281 compare
+  points rest on 20,000 random cycles rather than a proof (205 in the runs before).
+- Two control mutants survive, one in the combine readout and one in the read-stage compare of the in-flight table.
+  ``make formal`` proves the first equal to the design with no assumption. The second is proven with ``scan_en`` at
+  0 and resets that keep the rule of DR-19, and a formal counterexample shows the readout losing a line without it.
+  The proofs cut the SRAMs and the lanes out and model the clock gates as enables (``tests/formal``).
 - The bench cannot catch a map-write refusal that drops only the pending start term, because that term matters only
   when ``clk`` is slower than about 3.3 ns or stopped. The planted fault is the refusal on the idle bit alone.
 - Hold at FF has +13.75 ps of margin, set by the shift links on one clock leaf, and a flat chip top may read 4 to 6
   ps less.
-- The slow timing view is 5.9 ps pessimistic on the setup of ``apb_pwdata[0]``, against the 5 ps that the views check
-  allows, and up to 4.9 ps on other inputs that reach many registers. That item of ``make checks`` fails and stays
-  open. The cause in the view writer was not found ("Hand-off of run 15" in ``runs/``).
+- The timing views ask up to 3.5 ps more setup than the block needs on ``rcv_scale[7]``, for a cause not yet found.
+- The reset rule of DR-19 is stated in the interface and not enforced in the RTL. The top's reset controller must
+  keep it.

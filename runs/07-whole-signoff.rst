@@ -186,3 +186,38 @@ time-out of 7,200 s. ``make checks`` then gave the same result as in the run bef
 views step failed only on the slow view's setup of ``apb_pwdata[0]`` (5.9 ps against 5.0 ps). ``make handoff`` wrote
 the views and reports again, with the manifest naming 0e1a69b and run 15. The whole command took 113 minutes and
 ended with an error, because of that one failed check.
+
+Run 15 with views written again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow view's miss came from the router's timer, which takes the inputs of one gate that carry the same net as
+switching together ("Hand-off of run 15"). Commit ef16f01 writes the views with each input timed on its own, as
+sign-off's timer does. ``make signoff SIGNOFF_ARGS=--record RUN=15`` then ran in a clean worktree of ef16f01 on the
+results of run 15. The flow rebuilt nothing, the hand-off was written again from its stamp, and sign-off passed
+(excerpt)::
+
+    PASS  slack        42 of 42 items passed, 446 s
+    PASS  rtl          7 of 7 items passed, 1057 s
+    PASS  mutants      2 of 2 items passed, 1200 s
+    PASS  clocks       16 of 16 items passed, 6134 s
+    PASS  faults       9 of 9 items passed, 275 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=91.784 period_ns=0.909 setup_slack_ns=0.043626 hold_slack_ns=0.01375 ...
+    SIGNOFF PASS dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The record it wrote equals the committed ``runs/signoff.csv`` byte for byte. ``make checks`` passed every step::
+
+    latency      pass    235 s
+    stages       pass    161 s
+    routed       pass     10 s
+    floorplan    pass     18 s
+    scan_shift   pass      4 s
+    xcheck       pass      3 s
+    views        pass    280 s
+    7 passed, 0 failed
+
+The views step passed 12 of 12 items, the slow view within 3.1 ps of the block. ``make handoff`` wrote the reports
+and a manifest naming ef16f01 and run 15, and the command ended with exit 0 after 114 minutes. The clocks check took
+6,134 s of its 7,200 s. In the equivalence of the routed netlist, 109 of 37,281 compare points rested on random
+cycles, against 205 in the runs before. The mutant check left the same two control mutants alive, and ``make
+formal`` now proves both equal to the design, the second one under the reset rule of DR-19 (``tests/formal``).

@@ -3,8 +3,9 @@ Hand-off of run 15
 
 Excerpts of the reports that ``make handoff`` wrote into ``build/handoff`` from the routed layout of run 15, and of
 the check of the views that ``make checks`` ran on it. Both ran inside ``make signoff SIGNOFF_ARGS=--record`` in a
-clean worktree of af349c1, and the reports were written again from the same results at the start of the release run
-(0e1a69b), whose manifest names that commit. Every file that the manifest lists is rebuilt by ``make handoff``.
+clean worktree of af349c1, and again in one of ef16f01, after the views were written with each gate input timed on
+its own. The reports below are equal in both runs, and the manifest of the later run names ef16f01. Every file that
+the manifest lists is rebuilt by ``make handoff``.
 
 Views
 -----
@@ -103,35 +104,34 @@ From ``reports/measured.rpt``, which copies the project's checks::
 Check of the views
 ------------------
 
-The views step of ``make checks`` passed 11 of its 12 items and failed one (excerpt)::
+At af349c1 and 0e1a69b the views step of ``make checks`` passed 11 of its 12 items and failed one::
+
+    FAIL  Liberty slow     1 of 106 figures off by more than 5.0 ps, such as apb_pwdata[0] setup 2669.5 against 2675.4 ps
+
+The slow view was 5.9 ps pessimistic on the setup of ``apb_pwdata[0]``, 4.9 ps on ``tok_valid`` and 4.3 ps on
+``apb_paddr``. No sampled port was more than 0.33 ps optimistic. What we found:
+
+- The view erred the same way at its own table points. At ideal slews the router's timer gave the path from
+  ``apb_pwdata[0]`` to ``u_apb_regs.irq_status[0]`` a setup of 72.92 ps, exactly the view's, and the stand-alone timer
+  that sign-off uses gave 66.70 ps.
+- Of the 6.2 ps, 6.1 ps sit in one gate. ``net134`` from the port buffer ``input134`` drives both A2 and A3 of the
+  OA332x1 ``_057698_``. The router's timer takes inputs of one gate that carry the same net as switching together,
+  and gave the arc 58.04 ps. Timing each input on its own, as the stand-alone timer does, gave 51.92 ps. The wire
+  before the gate is 2.56 ps in both. A first reading had put the gap on that wire, which was wrong.
+- Sign-off times the chip top with the same stand-alone timer, which takes each input on its own, so the views must
+  be written that way too. The flow keeps the router's default, which only makes such gates slower than sign-off reads them.
+
+Commit ef16f01 writes each view with that setting. In the sign-off run of ef16f01 the views step passed every item
+(excerpt)::
 
     PASS  LEF pins         2155 signal pins, equal to the RTL's ports with their directions
+    PASS  pin places       60 north M5, 59 north M7, 1018 west M4, 1018 west M6; the farthest pin lies 32 nm from its planned place
     PASS  func SS slack    setup 43.16 and hold 32.57 ps, sign-off 43.63 and 32.57; 6994 endpoints at ports within 0.65 ps
+    PASS  Liberty slow     71 ports of 7 interfaces within 3.1 ps (view against block: rcv_scale[7] setup 239.9 against 243.0 ps); input hold within 3.9 ps, not judged
     PASS  func FF slack    setup 234.51 and hold 13.75 ps, sign-off 235.31 and 13.75; 7120 endpoints at ports within 0.81 ps
-    FAIL  Liberty slow     1 of 106 figures off by more than 5.0 ps, such as apb_pwdata[0] setup 2669.5 against 2675.4 ps
-    PASS  Liberty fast     71 ports of 7 interfaces within 3.5 ps
-    PASS  Liberty typical  71 ports of 7 interfaces within 4.1 ps
+    PASS  Liberty fast     71 ports of 7 interfaces within 3.5 ps (view against block: rcv_scale[7] setup 358.6 against 362.0 ps); input hold within 4.2 ps, not judged
+    PASS  Liberty typical  71 ports of 7 interfaces within 3.4 ps (view against block: rcv_scale[7] setup 317.2 against 320.6 ps); input hold within 4.5 ps, not judged
+    check_views: 12 passed, 0 failed
 
-The slow view is 5.9 ps pessimistic on the setup of ``apb_pwdata[0]``, against the check's 5.0 ps. The failure
-stands as a miss, and the tolerance was not changed. What we found:
-
-- The view errs the same way at its own table points. In a timer session of the block with ideal port slews of 20 ps
-  on ``pclk`` and 10 ps on ``apb_pwdata[0]``, setup slack was 2,668.41 ps. The view's setup table at those slews gives
-  2,662.20 ps, which is 6.2 ps less. At clock slews of 0 and 40 ps the gap was also 6.2 ps. Interpolation between
-  table points does not explain it.
-- Every sampled port where the view and the block differ by more than 2 ps in setup has the view pessimistic:
-  ``apb_pwdata[0]`` by 5.9 ps, ``tok_valid`` by 4.9 ps, ``apb_paddr`` by 4.3 ps and ``rcv_scale[7]`` by 3.1 ps at SS.
-  No sampled port is optimistic in setup by more than 0.33 ps.
-- The cause is the timer in which the router writes the views. Timed in the router's own session with the same
-  netlist, parasitics and constraints, the path from ``apb_pwdata[0]`` to ``u_apb_regs.irq_status[0]`` has the setup
-  of the view's table exactly (72.92 ps at ideal slews). The stand-alone timer that sign-off and the check use gives
-  66.70 ps. Of the 6.2 ps gap, 6.1 ps sit on one wire: from ``input134/Y`` to ``_057698_/A2`` on net ``net134`` (8.0
-  fF with seven loads), the router's timer gives 8.68 ps and the stand-alone timer 2.56 ps. The cell delays are equal
-  to 0.01 ps, and so are the net's total capacitance and the slew at the pin. Setting the delay calculator by name in
-  the router's session changed nothing.
-- The stand-alone timer writes views with single values, not tables over slew, so it cannot stand in for the router
-  here. The views were left as written.
-
-For a chip team this means the slow view asks up to 6 ps more setup margin than the block needs on these inputs. On
-the sampled ports it never asked more than 0.33 ps less. These figures come from timer sessions run by hand on run
-15's hand-off files, and the check does not record them.
+The largest gap left is ``rcv_scale[7]``, where every view asks 3.1 to 3.5 ps more setup than the block needs. We
+did not look for its cause. The input hold of the views is shown and not judged, and it is within 4.5 ps.

@@ -173,3 +173,13 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - not recorded
      - 0
      - 8,821
+   * - `15 <07-whole-signoff.rst>`__
+     - ``make signoff SIGNOFF_ARGS=--record RUN=15`` at ef16f01 in a clean worktree, on the results of run 15,
+       with the views written again
+     - sign-off, checks, hand-off
+     - +41.4
+     - 0
+     - +14.1
+     - not recorded
+     - 0
+     - 8,821
