@@ -2,9 +2,11 @@ Release 1.1 of the dispatch and combine engine
 ==============================================
 
 Release 1.1 is the ``dce`` block hardened flat on ASAP7 at 909 ps from the RTL frozen at commit ef68dd2, with
-``COMBINE_LANES`` at 8. Its layout is that of run 15, as in release 1.0, and a second build of run 15's stages from
-the same placement gave the same results byte for byte. ``make signoff SIGNOFF_ARGS=--record`` in a clean worktree
-of ef16f01 gave ``SIGNOFF PASS`` on run 15, and the project's own checks all passed on it. The sign-off runs are
+``COMBINE_LANES`` at 8. The release commit is 9199d5c. Its layout is that of run 15, as in release 1.0, and a second
+build of run 15's stages from the same placement gave the same results byte for byte. ``make signoff
+SIGNOFF_ARGS=--record`` in a clean worktree of ef16f01 gave ``SIGNOFF PASS`` on run 15, and the project's own checks
+all passed on it. ``make signoff SIGNOFF_ARGS=--release`` in a clean worktree of 9199d5c gave ``SIGNOFF PASS`` with its
+figures equal to the record, met the release bars, and passed the project's checks again. The sign-off runs are
 recorded in "Whole sign-off" in ``runs/``.
 
 Changes from release 1.0

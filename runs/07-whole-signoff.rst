@@ -221,3 +221,21 @@ and a manifest naming ef16f01 and run 15, and the command ended with exit 0 afte
 6,134 s of its 7,200 s. In the equivalence of the routed netlist, 109 of 37,281 compare points rested on random
 cycles, against 205 in the runs before. The mutant check left the same two control mutants alive, and ``make
 formal`` now proves both equal to the design, the second one under the reset rule of DR-19 (``tests/formal``).
+
+Release 1.1
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release RUN=15`` in a clean worktree of 9199d5c, the commit of release 1.1, on the
+results of run 15. The hand-off was written again from its stamp, and the flow rebuilt nothing (excerpt)::
+
+    PASS  slack        42 of 42 items passed, 394 s
+    PASS  mutants      2 of 2 items passed, 1144 s
+    PASS  clocks       16 of 16 items passed, 5676 s
+    PASS  faults       9 of 9 items passed, 265 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=91.784 period_ns=0.909 setup_slack_ns=0.043626 hold_slack_ns=0.01375 ...
+    SIGNOFF PASS dce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure matched the record to the digits that the run prints. ``make checks`` passed 7 of 7 steps, the views
+step with the same 12 items as in the run before, and ``make handoff`` wrote a manifest naming 9199d5c and run 15.
+The command took 106 minutes and ended with exit 0. The clocks check took 5,676 s of its 7,200 s.

@@ -3,9 +3,9 @@ Hand-off of run 15
 
 Excerpts of the reports that ``make handoff`` wrote into ``build/handoff`` from the routed layout of run 15, and of
 the check of the views that ``make checks`` ran on it. Both ran inside ``make signoff SIGNOFF_ARGS=--record`` in a
-clean worktree of af349c1, and again in one of ef16f01, after the views were written with each gate input timed on
-its own. The reports below are equal in both runs, and the manifest of the later run names ef16f01. Every file that
-the manifest lists is rebuilt by ``make handoff``.
+clean worktree of af349c1, and again in ones of ef16f01 and 9199d5c (release 1.1), after the views were written with
+each gate input timed on its own. The reports below are equal in these runs, and the manifest of the last names
+9199d5c. Every file that the manifest lists is rebuilt by ``make handoff``.
 
 Views
 -----
@@ -133,5 +133,6 @@ Commit ef16f01 writes each view with that setting. In the sign-off run of ef16f0
     PASS  Liberty typical  71 ports of 7 interfaces within 3.4 ps (view against block: rcv_scale[7] setup 317.2 against 320.6 ps); input hold within 4.5 ps, not judged
     check_views: 12 passed, 0 failed
 
-The largest gap left is ``rcv_scale[7]``, where every view asks 3.1 to 3.5 ps more setup than the block needs. We
-did not look for its cause. The input hold of the views is shown and not judged, and it is within 4.5 ps.
+The largest gap left is ``rcv_scale[7]``, where every view asks 3.1 to 3.5 ps more setup than the block needs. At
+ideal slews both timers give its worst path the same slack at SS, 983.43 against 983.50 ps, so the gap lies in how the
+view's tables are built or read at the constraints' slews. We did not trace it further. The input hold of the views is shown and not judged, and it is within 4.5 ps.

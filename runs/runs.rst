@@ -183,3 +183,12 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - not recorded
      - 0
      - 8,821
+   * - `15 <07-whole-signoff.rst>`__
+     - ``make signoff SIGNOFF_ARGS=--release RUN=15`` at 9199d5c in a clean worktree, on the results of run 15
+     - release sign-off, checks, hand-off
+     - +41.4
+     - 0
+     - +14.1
+     - not recorded
+     - 0
+     - 8,821
