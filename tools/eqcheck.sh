@@ -8,12 +8,13 @@ work=${3:-$root/build/checks-eq}
 lanes=${COMBINE_LANES:-8}
 budget=${EQCHECK_BUDGET_S:-2400}
 threads=${EQCHECK_THREADS:-4}
+design=${DESIGN_JSON:-$root/design.json}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
 for tool in gatesyn eqcheck python3; do
     command -v $tool >/dev/null || { echo "eqcheck: $tool not found" >&2; exit 1; }
 done
-for input in "$netlist" "$stages/hints.lec"; do
+for input in "$netlist" "$stages/hints.lec" "$design"; do
     [ -s "$input" ] || { echo "eqcheck: missing or empty $input" >&2; exit 1; }
 done
 netlist=$(realpath "$netlist")
@@ -50,7 +51,7 @@ for library in "${libraries[@]}"; do
 done
 
 # Reference without the scan outputs
-mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 (cd "$root" && timeout 900 gatesyn ref --top dce -G COMBINE_LANES=$lanes "${library_args[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}") > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; echo "eqcheck: no reference, see $work/ref.log" >&2; exit 1; }
