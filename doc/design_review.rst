@@ -3,12 +3,16 @@ Design review
 
 The plan was reviewed against the requirements before design work, and again after the receive protocol and the reset
 scheme were designed. DR-17 and DR-18 were found when the routed design of run 12 was held to the plan's targets, and
-restate those targets. DR-19 came from the formal check of the two mutants that survive sign-off's mutant check.
-Each row is a fault shown with a concrete case. The fixes are specified in "Interface of the
-dispatch and combine engine" and in the plan. A test is named only where its check exists in the testbench, a model or
-a script today. The measured figures come from ``python3 scripts/check_latency.py`` at commit cafa6e9, which runs the
-combine latency probe and the bench's workload run. Every bench run named below passes at commit 2834e15 (``signoff
-run signoff/dce.toml --only lock,design,bench``), and the models pass with ``make -C model all faults`` at commit
+restate those targets. DR-19 came from the formal check of the two mutants that survive sign-off's mutant check, and
+DR-20 to DR-23 from following the same short reset pulse through every unit for the ECO of Release 1.2. DR-24 to
+DR-30 came from one review of the ECO's patch and layout against the interface, with each pulse worked through cycle
+by cycle in a simulation of the synchronizer. Each row is a
+fault shown with a concrete case. The fixes are specified in "Interface of the dispatch and combine engine" and in the
+plan. A test is named only where its check exists in the testbench, a model or a script today, or for DR-19 to DR-22
+in the ECO's patch of the testbench. The measured figures come from ``python3 scripts/check_latency.py`` at commit
+cafa6e9, which runs the combine latency probe and the bench's workload run. Every bench run named below passes at
+commit 2834e15 (``signoff run signoff/dce.toml --only lock,design,bench``), apart from the short-pulse phases that
+DR-19 to DR-22 name, which are listed without a result. The models pass with ``make -C model all faults`` at commit
 cafa6e9.
 
 .. list-table::
@@ -222,8 +226,109 @@ cafa6e9.
        the pending register while ``cmb_ready`` is low, and a line is lost. The bench holds every reset for at
        least five cycles, so it never made such a pulse.
      - medium
-     - The interface requires each reset to stay low across at least two rising edges of its own clock. The RTL
-       is frozen, so the synchronizer was not changed to stretch a short pulse.
-     - formal task ``pending`` of ``tests/formal/run.sh`` (the readout proven equal to its surviving mutant under
-       the rule) and ``pending_short`` (the counterexample without it)
-     - rule stated, RTL unchanged
+     - The synchronizer's ready output is held low while the state reset lasts (``reset_ready_n = third_stage &&
+       reset_state_n``), as a patch that the ECO applies to a copy of the frozen RTL (``eco/rtl.patch``). A pulse
+       of any length then resets the readies and valids at every edge at which it resets the state, and the rule of
+       Release 1.1 that each reset span two rising edges is withdrawn.
+     - bench runs ``core_reset`` and ``apb_reset`` (their short-pulse phases), formal task ``pending_short_eco`` of
+       ``tests/formal/run.sh`` (the readout proven equal to its surviving mutant behind the patched synchronizer, with
+       ``rst_n`` pulses of any length) and ``pending_short_released`` (the same check fails behind the released one)
+     - fixed in the ECO
+   * - DR-20
+     - The same pulse as DR-19 reloads ``tok_ready`` and the token skid buffer's valid at E4, the fourth ``clk``
+       edge after ``rst_n`` falls, from the count and credits that the reset clears at that edge. Token-in then
+       takes a beat with the engine stopped, the first pop wraps the skid count and the sequencer's count of held
+       beats to 3, and up to four stale or new beats leave on dispatch-out after the reset, into the peers' slot
+       buffers.
+     - medium
+     - The patch of DR-19.
+     - bench run ``core_reset`` (its short-pulse phases)
+     - fixed in the ECO
+   * - DR-21
+     - The same pulse reloads ``rcv_ready`` at E4 from the engine's run bit before the reset, so receive-in takes a
+       beat with the engine stopped and writes it into the cleared buffers. ``exp_valid`` is reloaded from the old
+       queue count and sends a beat of the discarded batch. ``release_request`` is reloaded from the old pending
+       release, so a release of buffer 0 that no drain produced leaves on dispatch-out and can let a peer open a
+       round on that buffer too early.
+     - medium
+     - The patch of DR-19.
+     - bench run ``core_reset`` (its short-pulse phases)
+     - fixed in the ECO
+   * - DR-22
+     - The same pulse reloads ``ret_ready`` at E4, so return-in takes a beat with the engine stopped. The return
+       skid buffer's valid is reloaded from the old count while the count is cleared, so capture takes a stale
+       entry and the count wraps to 3. Up to four stale beats are added into the cleared accumulators, and the next
+       row of each of their tokens leaves with a wrong sum or never finishes.
+     - medium
+     - The patch of DR-19.
+     - bench run ``core_reset`` (its short-pulse phases)
+     - fixed in the ECO
+   * - DR-23
+     - An APB write whose access phase ends at the fourth ``pclk`` edge after ``presetn`` falls completes without
+       ``apb_pslverr``, and the reset at that edge undoes it. A read whose setup phase ends at that edge returns the
+       values from before the reset. The interface said only that accesses during the reset read the defaults or are
+       refused.
+     - low
+     - None in the RTL, which the ECO changes only in the synchronizer. The outcome does not depend on the length
+       of the pulse. Taking the refusal from the APB synchronizer's ready output, which falls one edge earlier,
+       would refuse this write too. The interface now gives the edges of each case.
+     - not covered by a test
+     - specified
+   * - DR-24
+     - The first ECO script gave the new gate the fourth stage straight from its flop, and drove the fourth stage's
+       input from the third stage's inverter, an INVx1. Both flops stand 89 um apart, so two new wires of that
+       length broke the 250 ps transition limit at 8 pins (296.7 ps at the gate's B input). Setup and hold still
+       passed.
+     - medium
+     - The gate takes the fourth stage from the nearest net of its buffer tree with the same polarity, and an INVx3
+       of its own drives the fourth stage's input. The ECO then adds two cells.
+     - sign-off ``electrical`` on ``signoff/dce_eco.toml``
+     - fixed in the ECO
+   * - DR-25
+     - E1 was defined as the first edge after the reset falls. A fall within the first flop's clear-to-output time
+       plus the second flop's setup time before an edge reaches the second flop one edge later, so every edge of the
+       table moves by one, and a pulse of no edge that rises before that later edge can be missed.
+     - low
+     - The interface defines E1 as the edge at which the second flop takes the cleared first flop, and states the
+       missed case. The RTL is unchanged.
+     - not covered by a test; a gate-level simulation with delays would show it
+     - specified
+   * - DR-26
+     - Two pulses closer than four edges were not described. With a second pulse before the first has passed the
+       synchronizer, the handshake flops stay reset from E3 of the first to E(m+4) of the second, and the state
+       reset pauses for one edge between them. The RTL handles it.
+     - low
+     - The interface states how close pulses merge.
+     - not covered by a bench run; the synchronizer alone was simulated with five pulse pairs
+     - specified
+   * - DR-27
+     - ``STATUS`` was said to read 0 while the core is in reset. With the engines idle, an ``rst_n`` pulse of no edge
+       clears the idle report for one ``clk`` cycle, which the ``pclk`` synchronizer sees about once in five.
+     - low
+     - The interface and the integration notes point to ``IRQ_STATUS[2]``, which records every core reset, and say
+       that ``STATUS`` follows the core two ``pclk`` edges late.
+     - not covered by a test
+     - specified
+   * - DR-28
+     - Power-up and the return from scan were not described. Until E3 the handshake flops hold power-up or scan
+       values, so a port may show a ready or valid, and a reset pulse that lies wholly inside a scan shift is lost.
+     - low
+     - The interface requires both resets after power-up and after scan, with ``scan_en`` at 0.
+     - not covered by a test
+     - specified
+   * - DR-29
+     - For a pulse of no edge, the two inputs of the new gate switch in opposite directions at E3, so the ready reset
+       can release for 100 to 200 ps within the cycle. It reaches only logic ahead of flop data inputs and settles
+       with more than 200 ps to spare at SS.
+     - none
+     - None needed while both inputs of the gate stay timed. The constraints put no exception on them.
+     - sign-off ``slack`` and ``constrained`` on ``signoff/dce_eco.toml``
+     - observation
+   * - DR-30
+     - Wording: the ready reset also covers internal handshake flops, ports take transfers at E1 to E3 that the state
+       reset then discards, ``apb_prdata`` and ``apb_pslverr`` have no reset, the write of DR-23 is dropped rather than
+       undone, and the bring-up sequence said accesses before the fourth ``pclk`` edge return defaults or are refused.
+     - low
+     - The interface and the integration notes were corrected.
+     - none needed
+     - specified

@@ -290,14 +290,16 @@ ports keep their budgets, and the scan ports have 400 ps against either clock in
 Reset and enable sequence
 -------------------------
 
-Both resets act through synchronizers, so each clock must run while its reset is asserted, and each reset must stay
-low across at least two rising edges of its own clock. A shorter ``rst_n`` pulse can make the combine readout send a
-beat of a discarded row (review case DR-19). Software brings a copy up as follows:
+Both resets act through synchronizers, so each clock must run while its reset is asserted. A pulse of any length that
+reaches the first flop resets its domain whole, as "Interface of the dispatch and combine engine" (Resets) gives edge
+by edge. The two-edge rule of release 1.1 no longer applies. Software brings a copy up as follows:
 
 #. Assert ``rst_n`` and ``presetn``, then release them in either order.
-#. Wait for the fourth ``pclk`` edge after ``presetn`` rises. Until then reads return the defaults and writes are
-   refused with ``apb_pslverr``.
-#. Poll ``STATUS`` until it reads 0x7. It reads 0 while the core is in reset.
+#. Wait for the fifth ``pclk`` edge after ``presetn`` rises. Accesses before it may be refused with ``apb_pslverr``,
+   read values from before the reset, or be dropped, as "Interface of the dispatch and combine engine" (Resets) gives
+   edge by edge.
+#. Poll ``STATUS`` until it reads 0x7. It follows the core about two ``pclk`` edges late, so a short core reset may
+   not show in it. ``IRQ_STATUS[2]`` records every core reset.
 #. Write ``DEVICE`` (the copy's own device id and the active device mask), ``SLOT_BASE`` and ``EXPERT_MAP0`` to
    ``7``.
 #. Clear ``IRQ_STATUS`` (bit 2 is set when the core reset ended after ``presetn``) and set ``IRQ_ENABLE``.

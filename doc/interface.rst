@@ -487,21 +487,68 @@ Resets
 ------
 
 Each domain has a reset synchronizer in which only the first flop is cleared asynchronously, followed by three plain
-flops. Readies and valids take their reset from the third flop and all other state from the fourth, so every flop sees
-the reset at a known edge, and a ready is low before the state behind it is cleared.
+flops, so every other flop sees the reset at a known edge. All state except the handshake flops is reset from the
+fourth flop. The handshake flops (the readies, the valids and the flops that travel with them, such as the skid
+buffers' spare valids and the pending release request) are reset while the third or the fourth flop is low, so a
+ready is low one edge before the state behind it is cleared and stays low until that state reset has ended. No data
+port takes a transfer at an edge at which the logic behind it is reset, and no valid rises from state that the reset
+discards. Transfers at E1 to E3 are still taken as usual, and the state reset then discards them.
 
-Each reset must stay low across at least two rising edges of its own clock (``rst_n`` of ``clk``, ``presetn`` of
-``pclk``). A shorter pulse gives the readies and valids a reset of one cycle that ends before the state reset begins,
-and in that cycle the combine readout can send a beat of a row that the reset discards (review case DR-19).
+A reset pulse may have any length. E1 is the first rising edge of the domain's own clock at which the second flop
+takes the cleared first flop. That is the first edge after the reset falls, or the next one when the fall comes
+within the first flop's clear-to-output time plus the second flop's setup time before an edge. Later edges are E2, E3
+and so on. A pulse that is low across m rising edges (E1 to Em) and rises before E(m+1) acts as follows.
+
+.. list-table:: A reset pulse that spans m rising edges of its own clock
+   :header-rows: 1
+
+   * - pulse
+     - readies and valids reset at
+     - state reset at
+     - first edge at which a ready or valid can rise
+   * - falls and rises between two edges (m = 0)
+     - E3 and E4
+     - E4
+     - E5
+   * - spans exactly one edge (m = 1)
+     - E3 to E5
+     - E4 and E5
+     - E6
+   * - spans m edges
+     - E3 to E(m+4)
+     - E4 to E(m+4)
+     - E(m+5)
+
+A pulse whose rising edge falls inside the recovery and removal window of the first flop counts as spanning either m
+or m+1 edges, and both cases are handled as in the table. A pulse narrower than the first flop's minimum clear pulse,
+or one that rises before the edge that would be E1, either resets the domain whole or not at all, because every later
+stage comes from the one second flop. Pulses closer than four edges merge: the handshake flops stay reset from E3 of
+the first to E(m+4) of the last, the state reset may pause for one edge between them, and the first edge at which a
+ready or valid can rise is E(m+5) of the last pulse. In Release 1.1 the handshake flops were reset from the third flop
+alone, so each reset had to span at least two rising edges (review case DR-19). From Release 1.2 a pulse of any length
+is handled.
+
+After power-up and after scan, ``rst_n`` and ``presetn`` must each be asserted with ``scan_en`` at 0. Until E(m+5) the
+ports show whatever the flops held, so a ready or valid may be high at E1 to E3. A reset pulse that lies wholly inside
+a scan shift is lost.
+
+The same table holds for ``presetn`` with the edges of ``pclk``, written P1, P2 and so on. The APB side has no readies
+or valids (``apb_pready`` is always 1), so all its registers take their defaults at every edge from P4 to P(m+4).
+``apb_prdata`` and ``apb_pslverr`` have no reset, and ``STATUS`` shows the core's idle state through its synchronizer.
+An APB access is decided at the edge that ends its setup phase:
+
+- a write whose setup phase ends at P4 to P(m+4) is refused with ``apb_pslverr`` and changes nothing;
+- a read whose setup phase ends at P5 to P(m+5) returns the defaults, and one that ends at P4 still returns the values
+  from before the reset;
+- a write whose access phase ends at P4 completes without an error and is dropped, because the reset at that edge
+  wins over it (review case DR-23).
 
 Each reset is also passed into the other domain as a notice that stays asserted until its echo has come back. A reset
-pulse shorter than a period of the other clock is therefore still seen there. The event handshake stays idle until the
-notice has gone round both domains, because a side that resumed earlier could meet a request or acknowledge left from
-before the reset and count an event twice. Events that the core holds when either reset begins, and events during
-that time, are lost. A transfer already under way may still complete.
-
-The APB registers take their defaults at the fourth ``pclk`` edge after ``presetn`` falls and hold them until the
-fourth edge after it rises. A read in that time returns the defaults, and a write is refused with ``apb_pslverr``.
+pulse shorter than a period of the other clock, even one that resets its own domain at a single edge, is therefore
+still seen there. The event handshake stays idle until the notice has gone round both domains, because a side that
+resumed earlier could meet a request or acknowledge left from before the reset and count an event twice. Events that
+the core holds when either reset begins, and events during that time, are lost. A transfer already under way may still
+complete.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -531,7 +578,41 @@ fourth edge after it rises. A read in that time returns the defaults, and a writ
      - held idle, pending events lost
      - held idle, pending events lost
 
-After a core reset, the peers restart their rounds first, so that both ends of the exchange start from buffer 0.
+The first cycle after a reset is the one that ends at E(m+5), or for APB the setup phase that ends at P(m+5). An
+access in that cycle has the outcome below. Under ``presetn`` alone the engines see their enables fall through a
+synchronizer, and a data port is not refused by the APB reset itself.
+
+.. list-table:: An access in the first cycle after a reset
+   :header-rows: 1
+
+   * - interface
+     - after ``rst_n``
+     - after ``presetn`` alone
+   * - token-in
+     - ``tok_ready`` is low, and the beat stays offered
+     - dispatch finishes the chunk that it has started, then holds ``tok_ready`` low
+   * - dispatch-out
+     - ``dsp_valid`` is low, so ``dsp_ready`` has no effect
+     - beats already taken leave as usual, releases included
+   * - receive-in
+     - ``rcv_ready`` is low, and the beat stays offered
+     - taken until ``rcv_ready`` falls at the fourth or fifth ``clk`` edge after P4
+   * - expert-out
+     - ``exp_valid`` is low, so ``exp_ready`` has no effect
+     - complete buffers drain as usual
+   * - return-in
+     - ``ret_ready`` is low, and the beat stays offered
+     - taken until ``ret_ready`` falls at the fourth or fifth ``clk`` edge after P4
+   * - combine-out
+     - ``cmb_valid`` is low, so ``cmb_ready`` has no effect
+     - rows already taken are finished and leave as usual
+   * - APB
+     - served as usual from the kept registers. ``IRQ_STATUS[2]`` records the core reset. ``STATUS`` follows the
+       core about two ``pclk`` edges late and may miss a core reset shorter than a ``pclk`` period
+     - a read returns the defaults, and a write takes effect as usual
+
+After a core reset the readies stay low beyond E(m+5), since every engine stays stopped until software clears and sets
+its enable. The peers restart their rounds first, so that both ends of the exchange start from buffer 0.
 
 Scan
 ----

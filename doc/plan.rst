@@ -201,11 +201,12 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. Every c
 ``dce_clock_gate`` whose test enable is ``scan_en``.
 
 Each domain has a reset synchronizer (``dce_reset_sync``) whose first flop clears asynchronously, followed by three
-plain flops. Readies and valids take their reset from the third flop and all other state from the fourth. Only the
-first flop sees the asynchronous edge, so every other flop sees the reset at a known clock edge and a ready is low
-one edge before the state behind it is cleared. A pulse that spans no rising edge gives the readies a reset of one cycle
-that ends before the state reset begins, so the interface requires each reset to stay low across at least two rising
-edges of its clock (DR-19).
+plain flops. All state other than readies and valids takes its reset from the fourth flop. Readies and valids are
+reset while the third or the fourth flop is low, so their reset begins one edge before the state reset and ends with
+it. Only the first flop sees the asynchronous edge, so every other flop sees the reset at a known clock edge, and a
+ready is low at every edge at which the state behind it is cleared, for a pulse of any length. Release 1.1 took the
+ready reset from the third flop alone, and a pulse that spanned no rising edge let the readies load from state that
+was not yet cleared (DR-19). Release 1.2 adds the gate by an ECO on the released layout.
 
 What a reset of one domain alone does to every beat in flight:
 
