@@ -165,6 +165,30 @@ def cut_units(netlist, definitions, kinds):
     print(f"prepare: {count} unit pairs cut ({', '.join(sorted(kinds))})")
 
 
+# PULSE BETWEEN EDGES
+# The model takes its inputs once a cycle, so rst_n alone cannot fall and rise again between two
+# clock edges. Such a pulse clears the synchronizer's first stage and leaves nothing else behind,
+# so a free input clears that stage where the second stage reads it. The stage's own next value
+# still follows rst_n at the edge.
+def clear_between_edges(netlist, stage_name, pulse_name):
+    if stage_name not in netlist.netnames or pulse_name not in netlist.module["ports"]:
+        fail(f"no stage {stage_name} or input {pulse_name}")
+    stage = netlist.netnames[stage_name]["bits"]
+    pulse = netlist.module["ports"][pulse_name]["bits"]
+    if len(stage) != 1 or len(pulse) != 1:
+        fail("the stage and the pulse must be single bits")
+
+    uses = netlist.readers()[stage[0]]
+    not_pulse = netlist.binary_cell("$pulse$not", "$xor", pulse, ["1"])
+    seen = netlist.binary_cell("$pulse$seen", "$and", stage, not_pulse)
+    for name, port in uses:
+        if port is None:
+            fail(f"stage {stage_name} drives {name}")
+        bits = netlist.cells[name]["connections"][port]
+        netlist.cells[name]["connections"][port] = [seen[0] if bit == stage[0] else bit for bit in bits]
+    print(f"prepare: {pulse_name} clears {stage_name} at {len(uses)} inputs")
+
+
 # POWER-UP STATE
 # Flops without a reset start from the same arbitrary value in both units. The mutant's copy of
 # each such flop reads the original's value in the first cycle and its own afterwards.
@@ -250,6 +274,7 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--top", required=True)
     parser.add_argument("--cut", action="append", default=[], help="module to cut besides the banks")
+    parser.add_argument("--pulse", nargs=2, metavar=("STAGE", "INPUT"), help="input that clears STAGE between edges")
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -259,6 +284,8 @@ def main():
     if args.step == "cut":
         ungate_clocks(netlist)
         cut_units(netlist, design["modules"], {MEMORY, *args.cut})
+        if args.pulse:
+            clear_between_edges(netlist, *args.pulse)
     else:
         share_power_up(netlist)
 

@@ -6,9 +6,29 @@ here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$build"
 cd "$here"
 
+# PATCHED RTL
+# The ECO's task reads the RTL with eco/rtl.patch applied. Without DCE_ECO_RTL a fresh copy is patched here.
+if [ -z "${DCE_ECO_RTL:-}" ]; then
+    DCE_ECO_RTL=$build/eco-rtl
+    rm -rf "$DCE_ECO_RTL"
+    mkdir -p "$DCE_ECO_RTL"
+    cp -r ../../rtl "$DCE_ECO_RTL"/
+    if ! patch -d "$DCE_ECO_RTL" -p1 --forward --no-backup-if-mismatch < ../../eco/rtl.patch > "$build/eco-rtl.log" 2>&1; then
+        cat "$build/eco-rtl.log"
+        echo "formal: eco/rtl.patch does not apply to rtl/"
+        exit 1
+    fi
+fi
+if [ ! -f "$DCE_ECO_RTL/rtl/dce_reset_sync.sv" ]; then
+    echo "formal: no patched RTL in $DCE_ECO_RTL"
+    exit 1
+fi
+export DCE_ECO_RTL
+
 # TASKS
-# A proof must pass. A bad mutant and the known short-reset case must fail with a trace.
-tasks="inflight:pass inflight_bad:fail pending:pass pending_bad:fail pending_short:fail"
+# A proof must pass. A bad mutant and the known short-reset cases of the released RTL must fail with a trace.
+tasks="inflight:pass inflight_bad:fail pending:pass pending_bad:fail pending_short:fail pending_short_eco:pass pending_short_released:fail"
+total=$(echo $tasks | wc -w)
 
 failures=0
 summary=""
@@ -35,7 +55,7 @@ for entry in $tasks; do
         verdict=WRONG
         failures=$((failures + 1))
     fi
-    line=$(printf "%-14s expected %-5s got %-26s %5d s  %s" "$task" "$expected" "$result" "$seconds" "$verdict")
+    line=$(printf "%-22s expected %-5s got %-26s %5d s  %s" "$task" "$expected" "$result" "$seconds" "$verdict")
     echo "$line"
     summary="$summary$line"$'\n'
 done
@@ -43,7 +63,7 @@ done
 # REPORT
 printf "%s" "$summary" > "$build/summary.txt"
 if [ $failures -ne 0 ]; then
-    echo "formal: $failures of 5 tasks did not end as expected, logs in $build"
+    echo "formal: $failures of $total tasks did not end as expected, logs in $build"
     exit 1
 fi
-echo "formal: all 5 tasks ended as expected, logs in $build"
+echo "formal: all $total tasks ended as expected, logs in $build"
