@@ -40,6 +40,10 @@ all: gds handoff
 STAMP = python3 $(CURDIR)/flow/stamp.py
 TOOL_VALUES := --value "$(SYNTHESIS_EXE) $(PLACE_ROUTE_EXE) $(FLOW_HOME)"
 
+# The ECO's hand-off runs these rules on its own folders with HANDOFF_ONLY set, and must not reach the stages.
+HANDOFF_AFTER ?= $(STAMPS)/final
+
+ifndef HANDOFF_ONLY
 $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(TOOL_VALUES) --value "COMBINE_LANES=$(COMBINE_LANES)"
 
@@ -61,13 +65,16 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	@$(STAMP) $@ $< $(CONFIG):FINISH flow/final_prepare.tcl flow/final_timing.tcl
 
-$(STAMPS)/handoff: $(STAMPS)/final FORCE
+endif
+
+$(STAMPS)/handoff: $(HANDOFF_AFTER) FORCE
 	@$(STAMP) $@ $< Makefile:HANDOFF flow/handoff.tcl flow/handoff_extract.tcl flow/handoff_sdc.tcl flow/handoff_sdc.py \
 		flow/timing_libs.tcl flow/handoff_report.py flow/clock_report.tcl tools/view_timing.tcl $(CONSTRAINTS)/dce_func.sdc \
 		$(CONSTRAINTS)/dce_shift.sdc
 
 FORCE:
 
+ifndef HANDOFF_ONLY
 # SYNTHESIS
 synth: $(SYNTH_DIR)/dce.v
 
@@ -120,6 +127,7 @@ final gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final | $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
+endif
 
 # HANDOFF
 # Each corner's timing view, constraints and clock report come from a run with that corner alone loaded,
@@ -228,18 +236,34 @@ $(REPORTS)/clock_%.rpt: $(RESULTS)/6_final.gds flow/clock_report.tcl
 		REPORT_SDC=$(SDC) REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_FILE=$@ > /dev/null
 
 # SIGN-OFF
-# Both the sign-off run and the block's own checks run, and either failing fails the target. The hand-off
-# reports of the drop and the measured figures are written again from their results.
-# The sign-off command stands on a line of its own, so that 'make -n' only prints it.
+# Both levels are signed off side by side, the released layout of run 15 (dce) and the ECO (dce_eco), and the
+# block's own checks run on the ECO. Any failure fails the target. The hand-off reports of the drop and the
+# measured figures are written again from their results.
+# Each sign-off command stands on a line of its own, so that 'make -n' only prints it.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 7
+SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
 
-signoff: gds handoff
+.PHONY: signoff-dce signoff-eco
+
+signoff: gds eco eco-handoff
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/dce.toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) checks || touch $(SIGNOFF_FAILED)
-	$(MAKE) handoff || touch $(SIGNOFF_FAILED)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) eco-equivalence || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j 2 signoff-dce signoff-eco
+	$(MAKE) eco-checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) eco-handoff || touch $(SIGNOFF_FAILED)
 	test ! -f $(SIGNOFF_FAILED)
+
+signoff-dce:
+	signoff run signoff/dce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/dce.log 2>&1 || touch $(SIGNOFF_FAILED)
+	tail -3 $(SIGNOFF_LOGS)/dce.log
+
+signoff-eco:
+	signoff run signoff/dce_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/dce_eco.log 2>&1 || touch $(SIGNOFF_FAILED)
+	tail -3 $(SIGNOFF_LOGS)/dce_eco.log
 
 # CHECKS
 # The flow through placement fails on an unconstrained endpoint, a constraint that matches
@@ -306,6 +330,7 @@ clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR) $(FLOORPLAN_DIR) $(STAMPS)
 
 -include checks.mk
+include eco.mk
 
 # PROTOCOL MODELS
 # Outside CI: the Murphi models of the receive protocol and the combine pipeline.

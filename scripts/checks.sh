@@ -23,7 +23,7 @@ done
 step stages - 2400 python3 scripts/check_stages.py --def "$results/6_final.def" --spef "$results/6_final.spef" \
     --work "$root/build/checks-stages" &
 step scan_shift - 2400 tools/scan_shift.sh "$results/6_final.odb" "$results/scan_chains.txt" "$root/build/checks-scan" &
-step latency - 1800 python3 scripts/check_latency.py --work "$root/build/checks-latency" &
+step latency - 1800 python3 scripts/check_latency.py --rtl "${RTL_DIR:-$root/rtl}" --work "$root/build/checks-latency" &
 step routed - 900 python3 scripts/check_routed.py --def "$results/6_final.def" --settings flow/config.mk \
     --settings "$floorplan_dir/floorplan.mk" &
 step floorplan - 900 env FLOORPLAN_DIR="$floorplan_dir" tools/check_floorplan.sh "$results" "$results/scan_chains.txt" \

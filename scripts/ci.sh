@@ -8,7 +8,7 @@ equivalence_check=${EQUIVALENCE_CHECK:?set by checks.mk}
 flow=$root/build/ci-flow
 results=$flow/results/asap7/dce/base
 logs=$root/build/ci-logs
-steps=(function model formal place def equivalence early floorplan xcheck scan_shift)
+steps=(function eco model formal place def equivalence early floorplan xcheck scan_shift)
 
 mkdir -p "$logs"
 rm -f "$logs"/*.status "$logs"/*.log
@@ -19,14 +19,19 @@ runner=ci
 # A sign-off run passes on exit 0 with its verdict line, which a crash would not print.
 signoff_run() {
     local output status=0
-    output=$(signoff run signoff/dce.toml "$@" 2>&1) || status=$?
+    output=$(signoff run "$@" 2>&1) || status=$?
     printf '%s\n' "$output"
     [ $status -eq 0 ] && printf '%s\n' "$output" | tail -1 | grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN) "
 }
 export -f signoff_run
 
 # FUNCTION AND MODEL
-step function - 5400 bash -c 'signoff_run "$@"' - --only lock,design,bench,mutants,coverage --out build/ci-signoff &
+step function - 5400 bash -c 'signoff_run "$@"' - signoff/dce.toml --only lock,design,bench,mutants,coverage \
+    --out build/ci-signoff &
+
+# The ECO's configuration reads the patched copies that make builds.
+step eco - 1800 bash -c '"$1" --no-print-directory eco-sources && signoff_run signoff/dce_eco.toml --only lock,design,bench \
+    --out build/ci-eco-signoff' - "$make_command" &
 step model - 300 python3 model/test_model.py &
 step formal - 2400 env DCE_FORMAL_BUILD="$root/build/ci-formal" tests/formal/run.sh &
 
@@ -35,7 +40,7 @@ step formal - 2400 env DCE_FORMAL_BUILD="$root/build/ci-formal" tests/formal/run
     step place - 3600 "$make_command" --no-print-directory place-ci BUILD="$flow"
     step def place 900 "$make_command" --no-print-directory "$results/3_place.def" BUILD="$flow"
     step equivalence place 3600 "$equivalence_check" "$results/3_place.odb" "$flow/synth/stages" "$root/build/ci-equivalence" &
-    step early def 1800 bash -c 'signoff_run "$@"' - --early "$results/3_place.def" --out build/ci-early &
+    step early def 1800 bash -c 'signoff_run "$@"' - signoff/dce.toml --early "$results/3_place.def" --out build/ci-early &
     step floorplan place 900 env FLOORPLAN_DIR="$flow/floorplan" tools/check_floorplan.sh "$results" \
         "$results/scan_chains.txt" "$root/build/ci-floorplan" &
     step xcheck place 1200 tools/xcheck.sh "$results/3_place.odb" "$root/build/ci-xcheck" &

@@ -3,8 +3,9 @@
 include = "signoff/dce.limits.toml"
 design = "design.json"
 
-# The clocks check ran 3,599 s of its 3,600 s time-out on run 12. Patience doubles every time-out.
-patience = 2
+# The clocks check ran 3,599 s of its 3,600 s time-out on run 12 and 6,134 s of 7,200 s on run 15. Patience
+# multiplies every time-out.
+patience = 3
 
 [vars]
 stage = "6_final"   # -D stage=3_place judges the placed layout
