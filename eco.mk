@@ -15,7 +15,7 @@ ECO_HANDOFF_WORK := $(BUILD)/handoff-eco
 ECO_RUN ?= 16
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(patsubst $(CURDIR)/%,%,$(RTL_FILES)))
 
-.PHONY: eco eco-sources eco-synth eco-equivalence eco-handoff eco-checks
+.PHONY: eco eco-sources eco-synth eco-equivalence eco-handoff eco-checks eco-picture
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -97,3 +97,11 @@ eco-handoff: $(ECO_RESULTS)/6_final.gds
 eco-checks: $(ECO_RESULTS)/6_final.gds
 	RESULTS="$(ECO_RESULTS)" FLOORPLAN_DIR="$(FLOORPLAN_DIR)" HANDOFF="$(ECO_HANDOFF)" \
 		SIGNOFF_DIR="$(CURDIR)/build/signoff/dce_eco" RTL_DIR="$(ECO_SOURCES)/rtl" scripts/checks.sh
+
+# PICTURE
+# The cells that the ECO added and the nets whose routing changed, against run 15.
+eco-picture: $(ECO_RESULTS)/6_final.gds scripts/pictures.py
+	mkdir -p $(ECO)/pictures
+	python3 scripts/pictures.py eco --def $(ECO_RESULTS)/6_final.def --start $(RESULTS)/6_final.def \
+		$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEF),--lef $(lef)) \
+		--title "dce run $(ECO_RUN): what the ECO changed in run 15" --width 900 --output $(ECO)/pictures/eco.png

@@ -547,12 +547,135 @@ def draw_congestion(arguments):
           % (arguments.output, len(values), values[len(values) // 2], values[-1], len(overflow)))
 
 
+# ECO
+LAYER_COLOURS = {"M1": 0x909090, "M2": 0x2f6fc0, "M3": 0x2e9e4a, "M4": 0xe07b1a, "M5": 0xa04bb8,
+                 "M6": 0xc0392b, "M7": 0x16a0a0}
+ROUTE_POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def read_net_statements(path):
+    statements = {}
+    scale = None
+    inside = False
+    current = []
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                if words[0] == "UNITS":
+                    scale = float(words[3])
+                elif words[0] == "NETS":
+                    inside = True
+                continue
+            if words[0] == "END" and words[1:] == ["NETS"]:
+                break
+            current.append(line)
+            if line.rstrip().endswith(";"):
+                whole = "".join(current)
+                current = []
+                statements[whole.split()[1]] = whole
+    if scale is None or not statements:
+        fail(path + " has no UNITS or NETS")
+    return scale, statements
+
+
+def route_segments(statement, scale):
+    # Each ROUTED or NEW part is a layer, then points and vias. A '*' repeats the coordinate before it.
+    segments = []
+    for part in re.split(r"\+\s+ROUTED|\bNEW\b", statement)[1:]:
+        words = part.split()
+        if not words:
+            continue
+        layer = words[0]
+        points = []
+        for x, y in ROUTE_POINT.findall(part):
+            last = points[-1] if points else (None, None)
+            points.append((last[0] if x == "*" else int(x) / scale, last[1] if y == "*" else int(y) / scale))
+        segments.extend((layer, a, b) for a, b in zip(points, points[1:]))
+    return segments
+
+
+def draw_eco(arguments):
+    masters = read_masters(arguments.lef)
+    start = read_def(arguments.start, masters, connections=False)
+    design = read_def(arguments.defin, masters, connections=False)
+    scale, nets = read_net_statements(arguments.defin)
+    start_scale, start_nets = read_net_statements(arguments.start)
+    added = [name for name, (master, box, kind) in design.cells.items()
+             if kind == "cell" and name not in start.cells]
+    changed = sorted(name for name in nets if start_nets.get(name) != nets[name])
+    if not added or not changed:
+        fail("no added cell or changed net between %s and %s" % (arguments.start, arguments.defin))
+
+    segments = [(net,) + segment for net in changed for segment in route_segments(nets[net], scale)]
+    xs = [x for net, layer, a, b in segments for x in (a[0], b[0])]
+    ys = [y for net, layer, a, b in segments for y in (a[1], b[1])]
+    for name in added:
+        box = design.cells[name][1]
+        xs += [box[0], box[2]]
+        ys += [box[1], box[3]]
+    margin = 4.0
+    x0, y0, x1, y1 = min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin
+    text_size = (x1 - x0) / 40
+    canvas = Canvas()
+
+    # Top of the picture first
+    labels = canvas.text_layer()
+    new_layer = canvas.layer(0xd62728, 0x7a0f10, 2)
+    wire_layers = {layer: canvas.layer(colour) for layer, colour in LAYER_COLOURS.items()}
+    cell_layer = canvas.layer(0xececec, 0xb8b8b8)
+    frame = canvas.layer(0xffffff, 0x606060)
+    canvas.box(frame, x0, y0, x1, y1)
+    for name, (master, box, kind) in design.cells.items():
+        if kind == "cell" and name not in added and box[2] > x0 and box[0] < x1 and box[3] > y0 and box[1] < y1:
+            canvas.box(cell_layer, *box)
+    half = 0.06
+    for net, layer, a, b in segments:
+        if layer in wire_layers:
+            canvas.box(wire_layers[layer], min(a[0], b[0]) - half, min(a[1], b[1]) - half,
+                       max(a[0], b[0]) + half, max(a[1], b[1]) + half)
+    ring, line = 1.5, 0.15
+    for name in added:
+        box = design.cells[name][1]
+        canvas.box(new_layer, *box)
+        left, bottom, right, top = box[0] - ring, box[1] - ring, box[2] + ring, box[3] + ring
+        for side in ((left, bottom, right, bottom + line), (left, top - line, right, top),
+                     (left, bottom, left + line, top), (right - line, bottom, right, top)):
+            canvas.box(new_layer, *side)
+
+    title_y = y1 + 2.0 * text_size
+    canvas.text(labels, arguments.title, x0, title_y, text_size, 0, 2)
+    y = y0 - 1.2 * text_size
+    used = sorted({layer for net, layer, a, b in segments if layer in wire_layers})
+    for index, layer in enumerate(used):
+        left = x0 + index * 4.5 * text_size
+        canvas.box(wire_layers[layer], left, y - 0.8 * text_size, left + 1.2 * text_size, y)
+        canvas.text(labels, layer, left + 1.6 * text_size, y - 0.4 * text_size, 0.8 * text_size, 0, 1)
+    y -= 1.8 * text_size
+    notes = ["Red, ringed: the cells that the ECO added."]
+    notes += ["  %s (%s)" % (name, design.cells[name][0]) for name in sorted(added)]
+    notes += ["Wires: the %d nets whose routing changed, by layer." % len(changed),
+              "Grey: standard cells held in place.",
+              "Fill and vias are not drawn. Generated by scripts/pictures.py."]
+    for line in notes:
+        canvas.text(labels, line, x0, y, 0.7 * text_size, 0, 1)
+        y -= 1.2 * text_size
+
+    area = db.DBox(x0 - text_size, y - 0.5 * text_size, x1 + text_size, title_y + 1.5 * text_size)
+    canvas.save(arguments.output, area, arguments.width)
+    print("pictures: %s, %d cells added (%s), %d nets changed (%s)"
+          % (arguments.output, len(added), ", ".join(sorted(added)), len(changed), ", ".join(changed)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     units = commands.add_parser("units")
     congestion = commands.add_parser("congestion")
-    for command in (units, congestion):
+    eco = commands.add_parser("eco")
+    for command in (units, congestion, eco):
         command.add_argument("--def", dest="defin", required=True)
         command.add_argument("--lef", action="append", required=True)
         command.add_argument("--title", required=True)
@@ -561,9 +684,12 @@ def main():
     congestion.add_argument("--heatmap", required=True)
     congestion.add_argument("--overflow", required=True)
     congestion.add_argument("--tile", type=float, default=2.0)
+    eco.add_argument("--start", required=True)
     arguments = parser.parse_args()
     if arguments.command == "units":
         draw_units(arguments)
+    elif arguments.command == "eco":
+        draw_eco(arguments)
     else:
         draw_congestion(arguments)
 
