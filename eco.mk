@@ -59,15 +59,16 @@ $(ECO_SYNTH_DIR)/dce.v: $(STAMPS)/eco-synth | $(ECO)/design.json
 
 # LAYOUT
 # The script edits run 15's final database and writes it as the fill stage of the ECO's variant, so that
-# the flow's final report and GDS steps finish it as they finished run 15.
+# the flow's final report and GDS steps finish it as they finished run 15. The floorplan and the scan chains
+# are run 15's, and the checks read them from the ECO's folder.
 $(STAMPS)/eco: $(STAMPS)/final $(STAMPS)/eco-synth FORCE
-	@$(STAMP) $@ $(STAMPS)/final $(STAMPS)/eco-synth flow/eco.tcl
+	@$(STAMP) $@ $(STAMPS)/final $(STAMPS)/eco-synth flow/eco.tcl eco.mk:LAYOUT
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco | $(RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/dce.v
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(ECO_SYNTH_DIR)/dce.v $(ECO_RESULTS)/1_2_yosys.v
-	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_START_DB=$(RESULTS)/6_final.odb ECO_START_SDC=$(RESULTS)/6_final.sdc > /dev/null \

@@ -192,3 +192,21 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - not recorded
      - 0
      - 8,821
+   * - 15
+     - ``make gds`` at d78c45c on a new machine, from scratch
+     - GDS
+     - +41.4
+     - 0
+     - +14.1
+     - not recorded
+     - 0
+     - 8,821
+   * - `16 <16-eco.rst>`_
+     - ``make eco`` at 52b6a4b, the ECO of release 1.2 on run 15's final database
+     - ECO, GDS, hand-off
+     - +41.4
+     - 0
+     - +14.1
+     - not run (incremental)
+     - 0
+     - 8,821
