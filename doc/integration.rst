@@ -5,13 +5,18 @@ The chip carries four copies of ``dce``, one in each compute quadrant, with the 
 station. Every copy is the same hardened block, so one set of views serves all four. What the ports carry is
 specified in "Interface of the dispatch and combine engine".
 
-The figures come from run 15 (``make`` at b44ed5d, then ``make signoff`` at af349c1: the whole sign-off run, the
-project's checks and the hand-off on it) and stand in the tables below, each of which names its run.
+Release 1.2 is run 16, the ECO of run 15 that lets a reset pulse of any length reset its domain whole. It keeps run
+15's pins, outline, clock tree and the place of every cell, and adds two cells at the core reset synchronizer ("ECO of
+release 1.2" in ``runs/``). Take the views of run 16, which ``make eco-handoff`` writes into ``build/handoff-eco``. The
+views of run 15 in ``build/handoff`` hold the short-reset fault of review case DR-19 and must not be used. The tables
+below come from run 15 (``make`` at b44ed5d, then ``make signoff`` at af349c1) unless they name run 16. The hand-off
+reports of run 16 give the same clock arrivals, scan chains and hold buffers as run 15's, and two more cells.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff`` from the routed database. Each timing view, each set of
+``make eco-handoff`` writes the views of run 16 into ``build/handoff-eco`` from the ECO's routed database, with the
+same rules as ``make handoff`` for run 15. Each timing view, each set of
 constraints and each clock report comes from a session with one corner loaded, because with several loaded the fast
 view takes the slow clock-to-output. ``MANIFEST`` lists every file with its run, commit and checksum.
 

@@ -14,3 +14,18 @@ dce,setup_slack_ns,0.043626
 dce,synth_cells,47606
 dce,timed_endpoints,52378
 dce,wire_length_um,659515
+dce_eco,bench_combine_sustained_pct,99.5
+dce_eco,bench_dispatch_latency_cycles,3
+dce_eco,cell_area_um2,8820.7
+dce_eco,core_area_um2,32543.9
+dce_eco,die_area_um2,34215.8
+dce_eco,excepted_endpoints,1060
+dce_eco,exceptions,14
+dce_eco,hold_slack_ns,0.01375
+dce_eco,max_delays_ns,0.909
+dce_eco,period_ns,0.909
+dce_eco,power_mw,91.7847
+dce_eco,setup_slack_ns,0.043656
+dce_eco,synth_cells,47248
+dce_eco,timed_endpoints,52378
+dce_eco,wire_length_um,659628
