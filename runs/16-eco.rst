@@ -194,10 +194,21 @@ The ECO's synthesized netlist has 47,248 cells against the released 47,606, beca
 took other choices elsewhere. The ECO keeps the released netlist apart from its two cells, and sign-off's ``equiv``
 check proves it equal to the patched netlist.
 
-The run of ``signoff/dce.toml`` on run 15 beside it passed every check up to its goals, with clocks at 6,313 s,
-while the ECO's run ended. The project's checks of run 16, run on their own before, failed at the floorplan check,
-which reads the floorplan database from the results folder, and the ECO's folder had none. Commit dab8ab9 copies run
-15's floorplan there, and the check then passed 13 of 13 items on run 16. The other steps passed on run 16: latency
-(3 and 6 cycles), stages (dispatch 95.2% to 100%, combine 93.2% to 100%), routed (SLVT 15.5%, utilization 59.6%,
-fanout at most 32), scan shift and the four-state simulation. The views step needs the ECO's sign-off report and
-ran only inside ``make signoff``.
+The run of ``signoff/dce.toml`` on run 15 beside it gave ``SIGNOFF PASS dce: 30 passed``, with its record 17 of 17
+and the nine faults caught, and its clocks check took 6,313 s of 10,800 s. The whole command took 122 minutes and
+ended with exit 2, because the project's checks of run 16 passed 6 of their 7 steps. The floorplan check reads the
+floorplan database from the results folder, and the ECO's folder had none::
+
+    checks: floorplan FAIL (exit 1) in 0 s
+        check_floorplan: no .../results/asap7/dce/eco/2_floorplan.odb
+
+Commit dab8ab9 copies run 15's floorplan there, and the check then passed 13 of 13 items on run 16. The other steps
+passed: latency (3 and 6 cycles), stages (dispatch 95.2% to 100%, combine 93.2% to 100%), routed (SLVT 15.5%,
+utilization 59.6%, fanout at most 32), scan shift, the four-state simulation, and the views of run 16 against the
+block (excerpt)::
+
+    PASS  func SS slack    setup 43.56 and hold 32.57 ps, sign-off 43.66 and 32.57; 6994 endpoints at ports within 0.28 ps
+    PASS  Liberty slow     71 ports of 7 interfaces within 3.1 ps (view against block: rcv_scale[7] setup 240.4 against 243.5 ps); input hold within 3.9 ps, not judged
+    PASS  func FF slack    setup 235.04 and hold 13.75 ps, sign-off 235.15 and 13.75; 7122 endpoints at ports within 0.11 ps
+    PASS  Liberty fast     71 ports of 7 interfaces within 3.5 ps (view against block: rcv_scale[7] setup 359.1 against 362.6 ps); input hold within 4.2 ps, not judged
+    PASS  Liberty typical  71 ports of 7 interfaces within 3.4 ps (view against block: rcv_scale[7] setup 317.0 against 320.3 ps); input hold within 4.5 ps, not judged

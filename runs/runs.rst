@@ -210,3 +210,12 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - not run (incremental)
      - 0
      - 8,821
+   * - `16 <16-eco.rst>`__
+     - ``make signoff ECO_SIGNOFF_ARGS=--record`` at 52b6a4b in a clean worktree, on the results of runs 15 and 16
+     - sign-off of both levels, checks, hand-off
+     - +41.4
+     - 0
+     - +14.1
+     - not run (incremental)
+     - 0
+     - 8,821
