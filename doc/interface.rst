@@ -503,7 +503,7 @@ and so on. A pulse that is low across m rising edges (E1 to Em) and rises before
    :header-rows: 1
 
    * - pulse
-     - readies and valids reset at
+     - handshake flops reset at
      - state reset at
      - first edge at which a ready or valid can rise
    * - falls and rises between two edges (m = 0)

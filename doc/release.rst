@@ -5,7 +5,9 @@ Release 1.2 is the ``dce`` block of release 1.1 with one functional ECO: a reset
 domain whole. The frozen RTL of commit ef68dd2 and run 15's layout stay as they are, and ``make`` still rebuilds run
 15. The fix and its tests are patches in ``eco/``, which make applies to copies of ``rtl/`` and ``tb/``, and ``make
 eco`` changes run 15's routed database by script into run 16 ("ECO of release 1.2" in ``runs/``). The release commit
-is the commit that adds this note, and its sign-off runs are recorded in "ECO of release 1.2" in ``runs/``.
+is 7cef838. ``make signoff ECO_SIGNOFF_ARGS=--release`` in a clean worktree of it, from an empty build folder, rebuilt
+both levels to GDS and gave ``SIGNOFF PASS`` for ``dce_eco`` with the record and the release bars met, and ``SIGNOFF
+PASS`` for ``dce``, and the project's checks all passed on run 16 ("ECO of release 1.2" in ``runs/``).
 
 Changes from release 1.1
 ------------------------

@@ -212,3 +212,33 @@ block (excerpt)::
     PASS  func FF slack    setup 235.04 and hold 13.75 ps, sign-off 235.15 and 13.75; 7122 endpoints at ports within 0.11 ps
     PASS  Liberty fast     71 ports of 7 interfaces within 3.5 ps (view against block: rcv_scale[7] setup 359.1 against 362.6 ps); input hold within 4.2 ps, not judged
     PASS  Liberty typical  71 ports of 7 interfaces within 3.4 ps (view against block: rcv_scale[7] setup 317.0 against 320.3 ps); input hold within 4.5 ps, not judged
+
+Release run
+-----------
+
+``make signoff ECO_SIGNOFF_ARGS=--release`` ran in a clean worktree of 7cef838, the release commit, from an empty
+build folder. It rebuilt run 15 from synthesis to GDS, the ECO and both hand-offs, each DEF equal byte for byte to
+the earlier builds, proved the patched netlist equal to the patched RTL, signed off both levels side by side, and
+ran the project's checks and the hand-off reports on run 16. It ended with exit 0 after 103 minutes::
+
+    PASS  clocks       16 of 16 items passed, 4914 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 111 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+    PASS  faults       9 of 9 items passed, 361 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    latency      pass    233 s
+    stages       pass    149 s
+    routed       pass     11 s
+    floorplan    pass     20 s
+    scan_shift   pass      3 s
+    xcheck       pass      2 s
+    views        pass    261 s
+    7 passed, 0 failed
+
+The release bars of ``dce_eco`` were met (``release`` true in its report, nothing open). The hand-off manifest of
+run 16 names 7cef838 with no local change.

@@ -219,3 +219,12 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - not run (incremental)
      - 0
      - 8,821
+   * - `16 <16-eco.rst>`__
+     - ``make signoff ECO_SIGNOFF_ARGS=--release`` at 7cef838 in a clean worktree, from an empty build folder
+     - GDS of both levels, release sign-off, checks, hand-off
+     - +41.4
+     - 0
+     - +14.1
+     - not run (incremental)
+     - 0
+     - 8,821
