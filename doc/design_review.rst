@@ -11,8 +11,8 @@ fault shown with a concrete case. The fixes are specified in "Interface of the d
 plan. A test is named only where its check exists in the testbench, a model or a script today, or for DR-19 to DR-22
 in the ECO's patch of the testbench. The measured figures come from ``python3 scripts/check_latency.py`` at commit
 cafa6e9, which runs the combine latency probe and the bench's workload run. Every bench run named below passes at
-commit 2834e15 (``signoff run signoff/dce.toml --only lock,design,bench``), apart from the short-pulse phases that
-DR-19 to DR-22 name, which are listed without a result. The models pass with ``make -C model all faults`` at commit
+commit 2834e15 (``signoff run signoff/dce.toml --only lock,design,bench``). The short-pulse phases that DR-19 to
+DR-22 name fail on the released RTL and pass on the patched copy, in the ECO's sign-off run at 7cef838 among others. The models pass with ``make -C model all faults`` at commit
 cafa6e9.
 
 .. list-table::
