@@ -535,13 +535,41 @@ a scan shift is lost.
 The same table holds for ``presetn`` with the edges of ``pclk``, written P1, P2 and so on. The APB side has no readies
 or valids (``apb_pready`` is always 1), so all its registers take their defaults at every edge from P4 to P(m+4).
 ``apb_prdata`` and ``apb_pslverr`` have no reset, and ``STATUS`` shows the core's idle state through its synchronizer.
-An APB access is decided at the edge that ends its setup phase:
 
-- a write whose setup phase ends at P4 to P(m+4) is refused with ``apb_pslverr`` and changes nothing;
-- a read whose setup phase ends at P5 to P(m+5) returns the defaults, and one that ends at P4 still returns the values
-  from before the reset;
-- a write whose access phase ends at P4 completes without an error and is dropped, because the reset at that edge
-  wins over it (review case DR-23).
+An APB access is decided at the edge that ends its setup phase, and a write takes effect at the edge that ends its
+access phase. A write is refused while the synchronizer's ready output is low, that is for a setup phase that ends at
+P3 to P(m+4), one edge ahead of the state reset. Every write that completes without ``apb_pslverr`` therefore takes
+effect, and every write that would not take effect gets ``apb_pslverr``. A read returns the registers as they stand at
+the edge that ends its setup phase.
+
+.. list-table:: An APB access whose setup phase ends at a given ``pclk`` edge, for a ``presetn`` pulse across m edges
+   :header-rows: 1
+
+   * - setup phase ends at
+     - write
+     - read
+   * - any edge before P3, the fall of ``presetn`` included
+     - completes without an error and takes effect. From P4 the reset returns the register to its default.
+     - returns the values from before the reset
+   * - P3 or P4
+     - refused with ``apb_pslverr``, and changes nothing
+     - returns the values from before the reset
+   * - P5 to P(m+4)
+     - refused with ``apb_pslverr``, and changes nothing
+     - returns the defaults
+   * - P(m+5), the first cycle after the reset
+     - completes without an error and takes effect
+     - returns the defaults
+   * - after P(m+5)
+     - as usual
+     - as usual
+
+For m = 0 a write is refused at P3 and P4 alone, for m = 1 at P3 to P5, and for a pulse across six edges at P3 to
+P10. A read whose setup phase ends at P4 returns the values from before the reset. Its data are taken at P4, the same
+edge at which the registers are first reset, and a read has no effect that the reset could drop, so it is answered as
+a read just before the reset would be. Software learns of the reset from the defaults that later reads return. In
+Release 1.2 the refusal came from the state reset, so a write whose setup phase ended at P3 completed without an error
+and the reset at P4 dropped it (review case DR-23). From Release 1.3 that write is refused.
 
 Each reset is also passed into the other domain as a notice that stays asserted until its echo has come back. A reset
 pulse shorter than a period of the other clock, even one that resets its own domain at a single edge, is therefore
