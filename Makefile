@@ -236,25 +236,27 @@ $(REPORTS)/clock_%.rpt: $(RESULTS)/6_final.gds flow/clock_report.tcl
 		REPORT_SDC=$(SDC) REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_FILE=$@ > /dev/null
 
 # SIGN-OFF
-# Both levels are signed off side by side, the released layout of run 15 (dce) and the ECO (dce_eco), and the
-# block's own checks run on the ECO. Any failure fails the target. The hand-off reports of the drop and the
-# measured figures are written again from their results.
-# Each sign-off command stands on a line of its own, so that 'make -n' only prints it.
+# The three levels are signed off side by side: the released layout of run 15 (dce), release 1.2's ECO of it
+# (dce_eco) and release 1.3's ECO of that (dce_eco2). The block's own checks and the hand-off run on the last.
+# Any failure fails the target. The hand-off reports of the drop and the measured figures are written again
+# from their results. Each sign-off command stands on a line of its own, so that 'make -n' only prints it.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
-SIGNOFF_CORES ?= 7
+ECO2_SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 5
 SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
 
-.PHONY: signoff-dce signoff-eco
+.PHONY: signoff-dce signoff-eco signoff-eco2
 
-signoff: gds eco eco-handoff
+signoff: gds eco eco2 eco2-handoff
 	rm -f $(SIGNOFF_FAILED)
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) eco-equivalence || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -j 2 signoff-dce signoff-eco
-	$(MAKE) eco-checks || touch $(SIGNOFF_FAILED)
-	$(MAKE) eco-handoff || touch $(SIGNOFF_FAILED)
+	$(MAKE) eco2-equivalence || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j 3 signoff-dce signoff-eco signoff-eco2
+	$(MAKE) eco2-checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) eco2-handoff || touch $(SIGNOFF_FAILED)
 	test ! -f $(SIGNOFF_FAILED)
 
 signoff-dce:
@@ -264,6 +266,10 @@ signoff-dce:
 signoff-eco:
 	signoff run signoff/dce_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/dce_eco.log 2>&1 || touch $(SIGNOFF_FAILED)
 	tail -3 $(SIGNOFF_LOGS)/dce_eco.log
+
+signoff-eco2:
+	signoff run signoff/dce_eco2.toml -j $(SIGNOFF_CORES) $(ECO2_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/dce_eco2.log 2>&1 || touch $(SIGNOFF_FAILED)
+	tail -3 $(SIGNOFF_LOGS)/dce_eco2.log
 
 # CHECKS
 # The flow through placement fails on an unconstrained endpoint, a constraint that matches
@@ -331,6 +337,7 @@ clean-flow:
 
 -include checks.mk
 include eco.mk
+include eco2.mk
 
 # PROTOCOL MODELS
 # Outside CI: the Murphi models of the receive protocol and the combine pipeline.
