@@ -25,18 +25,47 @@ if [ ! -f "$DCE_ECO_RTL/rtl/dce_reset_sync.sv" ]; then
 fi
 export DCE_ECO_RTL
 
+# The APB write check of Release 1.3 reads the RTL with eco/apb_rtl.patch applied after eco/rtl.patch. Without
+# DCE_ECO2_RTL a second fresh copy is patched here.
+if [ -z "${DCE_ECO2_RTL:-}" ]; then
+    DCE_ECO2_RTL=$build/eco2-rtl
+    rm -rf "$DCE_ECO2_RTL"
+    mkdir -p "$DCE_ECO2_RTL"
+    cp -r ../../rtl "$DCE_ECO2_RTL"/
+    : > "$build/eco2-rtl.log"
+    for patch in rtl.patch apb_rtl.patch; do
+        if ! patch -d "$DCE_ECO2_RTL" -p1 --forward --no-backup-if-mismatch < ../../eco/$patch >> "$build/eco2-rtl.log" 2>&1; then
+            cat "$build/eco2-rtl.log"
+            echo "formal: eco/$patch does not apply to rtl/"
+            exit 1
+        fi
+    done
+fi
+if ! grep -q reset_ready_n "$DCE_ECO2_RTL/rtl/dce_apb_regs.sv" 2>/dev/null; then
+    echo "formal: no RTL with eco/apb_rtl.patch in $DCE_ECO2_RTL"
+    exit 1
+fi
+export DCE_ECO2_RTL
+
 # TASKS
 # A proof must pass. A bad mutant and the known short-reset cases of the released RTL must fail with a trace.
 tasks="inflight:pass inflight_bad:fail pending:pass pending_bad:fail pending_short:fail pending_short_eco:pass pending_short_released:fail"
-total=$(echo $tasks | wc -w)
+
+# The APB write check must fail on the register file of Release 1.2 (review case DR-23) and hold on that of Release 1.3.
+apb_tasks="apb_write_released:fail apb_write_eco:pass"
+total=$(echo $tasks $apb_tasks | wc -w)
 
 failures=0
 summary=""
-for entry in $tasks; do
+for entry in $tasks $apb_tasks; do
     task=${entry%%:*}
     expected=${entry##*:}
+    case $task in
+        apb_*) file=apb_write.sby ;;
+        *) file=mutants.sby ;;
+    esac
     start=$(date +%s)
-    sby -f mutants.sby -d "$build/$task" "$task" > "$build/$task.log" 2>&1
+    sby -f $file -d "$build/$task" "$task" > "$build/$task.log" 2>&1
     code=$?
     seconds=$(( $(date +%s) - start ))
 

@@ -1,0 +1,212 @@
+// APB register file beside a reference copy that takes the complement of one chosen write's data.
+module apb_write_miter (
+    input  logic        pclk,
+    input  logic        reset_in_n,               // presetn at the rising edge
+    input  logic        reset_pulse,              // presetn fell and rose again since the edge before
+    input  logic        apb_psel,
+    input  logic        apb_penable,
+    input  logic        apb_pwrite,
+    input  logic [11:0] apb_paddr,
+    input  logic [31:0] apb_pwdata,
+    input  logic        choose,                   // check the write whose setup phase ends at this edge
+    input  logic [2:0]  idle_async,
+    input  logic        event_valid,
+    input  logic [7:0]  event_protocol_errors,
+    input  logic [7:0]  event_sequence_errors,
+    input  logic        core_in_reset
+);
+
+    localparam logic [9:0] WORD_CTRL       = 10'h000;
+    localparam logic [9:0] WORD_IRQ_ENABLE = 10'h003;
+    localparam logic [9:0] WORD_DEVICE     = 10'h004;
+    localparam logic [9:0] WORD_SLOT_BASE  = 10'h008;
+    localparam logic [6:0] WORD_EXPERT_MAP = 7'h02;
+
+    logic          reset_ready_n;
+    logic          reset_state_n;
+
+    logic [31:0]   apb_prdata;
+    logic          apb_pready;
+    logic          apb_pslverr;
+    logic          irq;
+    logic [2:0]    enable;
+    logic [159:0]  expert_map;
+    logic [2:0]    device_id;
+    logic [7:0]    active_devices;
+    logic [23:0]   slot_base;
+
+    logic [31:0]   reference_pwdata;
+    logic [31:0]   reference_prdata;
+    logic          reference_pready;
+    logic          reference_pslverr;
+    logic          reference_irq;
+    logic [2:0]    reference_enable;
+    logic [159:0]  reference_expert_map;
+    logic [2:0]    reference_device_id;
+    logic [7:0]    reference_active_devices;
+    logic [23:0]   reference_slot_base;
+
+    logic [2:0]    start_count;
+    logic          setup;
+    logic          access;
+    logic          access_due;
+    logic          setup_write;
+    logic [11:0]   setup_address;
+    logic [31:0]   setup_data;
+    logic [9:0]    word;
+    logic          writable;
+    logic          chosen_setup;
+    logic          chosen_access;
+    logic          chosen_before;
+    logic          checking;
+    logic          check_completed;
+    logic [9:0]    check_word;
+    logic [31:0]   check_data;
+    logic [31:0]   field_mask;
+    logic [31:0]   register_value;
+    logic [31:0]   reference_value;
+
+    initial begin
+        start_count = 3'd0;
+        access_due = 1'b0;
+        chosen_access = 1'b0;
+        chosen_before = 1'b0;
+        checking = 1'b0;
+    end
+
+    // RESET
+    // reset_pulse is wired to the first stage by prepare.py, because no port of the synchronizer reaches it.
+    dce_reset_sync u_reset (
+        .clk           (pclk),
+        .reset_in_n    (reset_in_n),
+        .reset_ready_n (reset_ready_n),
+        .reset_state_n (reset_state_n)
+    );
+
+    // The model starts with four edges of presetn low, which clear the synchronizer and both copies.
+    always_ff @(posedge pclk) begin
+        if (start_count != 3'd4) begin
+            start_count <= start_count + 3'd1;
+        end
+    end
+
+    always_comb begin
+        if (start_count != 3'd4) begin
+            assume (!reset_in_n);
+        end
+    end
+
+    // APB PROTOCOL
+    // An access phase follows every setup phase and nothing else, with the same direction and address, and a
+    // write keeps its data.
+    assign setup = apb_psel && !apb_penable;
+    assign access = apb_psel && apb_penable;
+
+    always_ff @(posedge pclk) begin
+        access_due <= setup;
+        setup_write <= apb_pwrite;
+        setup_address <= apb_paddr;
+        setup_data <= apb_pwdata;
+    end
+
+    always_comb begin
+        assume (access == access_due);
+        if (access_due) begin
+            assume (apb_pwrite == setup_write);
+            assume (apb_paddr == setup_address);
+            if (setup_write) begin
+                assume (apb_pwdata == setup_data);
+            end
+        end
+    end
+
+    // CHOSEN WRITE
+    // One write to a read-write register may be chosen once the start is over. The reference copy
+    // takes the complement of its data in both phases and the same inputs otherwise.
+    assign word = apb_paddr[11:2];
+    assign writable = (word == WORD_CTRL) || (word == WORD_IRQ_ENABLE) || (word == WORD_DEVICE)
+                   || (word == WORD_SLOT_BASE) || (word[9:3] == WORD_EXPERT_MAP);
+    assign chosen_setup = choose && setup && apb_pwrite && writable && !chosen_before && (start_count == 3'd4);
+    assign reference_pwdata = (chosen_setup || chosen_access) ? ~apb_pwdata : apb_pwdata;
+
+    always_ff @(posedge pclk) begin
+        chosen_access <= chosen_setup;
+        chosen_before <= chosen_before || chosen_setup;
+        checking <= chosen_access;
+        if (chosen_access) begin
+            check_completed <= !apb_pslverr;
+            check_word <= word;
+            check_data <= apb_pwdata;
+        end
+    end
+
+    // REGISTER FILES
+    // The register file of Release 1.2 has no reset_ready_n port, and .* leaves that signal unconnected there.
+    dce_apb_regs u_regs (.*);
+
+    dce_apb_regs u_reference (
+        .*,
+        .apb_pwdata     (reference_pwdata),
+        .apb_prdata     (reference_prdata),
+        .apb_pready     (reference_pready),
+        .apb_pslverr    (reference_pslverr),
+        .irq            (reference_irq),
+        .enable         (reference_enable),
+        .expert_map     (reference_expert_map),
+        .device_id      (reference_device_id),
+        .active_devices (reference_active_devices),
+        .slot_base      (reference_slot_base)
+    );
+
+    // CHECKED REGISTER
+    // The fields that a write sets, as a read returns them.
+    always_comb begin
+        field_mask = 32'h0000_0000;
+        register_value = 32'h0000_0000;
+        reference_value = 32'h0000_0000;
+        case (check_word)
+            WORD_CTRL: begin
+                field_mask = 32'h0000_0007;
+                register_value[2:0] = enable;
+                reference_value[2:0] = reference_enable;
+            end
+            WORD_IRQ_ENABLE: begin
+                field_mask = 32'h0000_0007;
+                register_value[2:0] = u_regs.irq_enable;
+                reference_value[2:0] = u_reference.irq_enable;
+            end
+            WORD_DEVICE: begin
+                field_mask = 32'h0000_FF07;
+                register_value[2:0] = device_id;
+                register_value[15:8] = active_devices;
+                reference_value[2:0] = reference_device_id;
+                reference_value[15:8] = reference_active_devices;
+            end
+            WORD_SLOT_BASE: begin
+                field_mask = 32'h00FF_FFFF;
+                register_value[23:0] = slot_base;
+                reference_value[23:0] = reference_slot_base;
+            end
+            default: begin
+                field_mask = 32'h1F1F_1F1F;
+                for (int e = 0; e < 32; e++) begin
+                    if (check_word[2:0] == 3'(e / 4)) begin
+                        register_value[8*(e%4) +: 5] = expert_map[5*e +: 5];
+                        reference_value[8*(e%4) +: 5] = reference_expert_map[5*e +: 5];
+                    end
+                end
+            end
+        endcase
+    end
+
+    // WRITE OUTCOME
+    // At the edge that ends the access phase the write completes without apb_pslverr exactly when each
+    // copy's register then holds the data that copy was given.
+    always_comb begin
+        if (checking) begin
+            assert (check_completed == ((register_value == (check_data & field_mask))
+                                        && (reference_value == (~check_data & field_mask))));
+        end
+    end
+
+endmodule
