@@ -17,9 +17,6 @@ ECO2_HANDOFF_WORK := $(BUILD)/handoff-eco2
 ECO2_RUN ?= 17
 ECO2_RTL_FILES = $(addprefix $(ECO2_SOURCES)/,$(patsubst $(CURDIR)/%,%,$(RTL_FILES)))
 
-# The bench runs that the patched bench adds.
-ECO2_BENCH_RUNS := +test=apb_reset_edges
-
 .PHONY: eco2 eco2-sources eco2-synth eco2-equivalence eco2-handoff eco2-checks eco2-picture
 
 eco2: $(ECO2_RESULTS)/6_final.gds
@@ -27,7 +24,7 @@ eco2: $(ECO2_RESULTS)/6_final.gds
 ifndef HANDOFF_ONLY
 # SOURCES
 $(STAMPS)/eco2-sources: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO2_PATCHES) --value "$(ECO2_BENCH_RUNS)"
+	@$(STAMP) $@ $(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO2_PATCHES)
 
 eco2-sources: $(ECO2)/design.json
 
@@ -43,8 +40,7 @@ $(ECO2)/design.json: $(STAMPS)/eco2-sources
 		moved = lambda path: "build/eco2/src/" + path if path.startswith(("rtl/", "tb/")) else path; \
 		design["files"] = [moved(path) for path in design["files"]]; \
 		design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
-		design["bench"]["plusargs"] += sys.argv[2:]; \
-		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO2_BENCH_RUNS)
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
 
 # SYNTHESIS
 # The RTL with both patches is synthesized as the released RTL was, and sign-off compares the ECO with it.

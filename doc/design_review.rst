@@ -6,8 +6,10 @@ scheme were designed. DR-17 and DR-18 were found when the routed design of run 1
 restate those targets. DR-19 came from the formal check of the two mutants that survive sign-off's mutant check, and
 DR-20 to DR-23 from following the same short reset pulse through every unit for the ECO of Release 1.2. DR-24 to
 DR-30 came from one review of the ECO's patch and layout against the interface, with each pulse worked through cycle
-by cycle in a simulation of the synchronizer. Each row is a
-fault shown with a concrete case. The fixes are specified in "Interface of the dispatch and combine engine" and in the
+by cycle in a simulation of the synchronizer. DR-31 to DR-36 came from one review of release 1.3's patch, which
+worked a write and a read at every ``pclk`` edge offset through it for pulses across 0, 1 and 6 edges, in a
+simulation of the synchronizer and register file and of the whole block. Each row is a fault shown with a concrete
+case. The fixes are specified in "Interface of the dispatch and combine engine" and in the
 plan. A test is named only where its check exists in the testbench, a model or a script today, or for DR-19 to DR-22
 in the ECO's patch of the testbench. The measured figures come from ``python3 scripts/check_latency.py`` at commit
 cafa6e9, which runs the combine latency probe and the bench's workload run. Every bench run named below passes at
@@ -264,16 +266,18 @@ cafa6e9.
      - bench run ``core_reset`` (its short-pulse phases)
      - fixed in the ECO
    * - DR-23
-     - An APB write whose access phase ends at the fourth ``pclk`` edge after ``presetn`` falls completes without
-       ``apb_pslverr``, and the reset at that edge undoes it. A read whose setup phase ends at that edge returns the
-       values from before the reset. The interface said only that accesses during the reset read the defaults or are
-       refused.
-     - low
-     - None in the RTL, which the ECO changes only in the synchronizer. The outcome does not depend on the length
-       of the pulse. Taking the refusal from the APB synchronizer's ready output, which falls one edge earlier,
-       would refuse this write too. The interface now gives the edges of each case.
-     - not covered by a test
-     - specified
+     - An APB write whose setup phase ends at the third ``pclk`` edge after ``presetn`` falls, so that its access
+       phase ends at the fourth, completes without ``apb_pslverr``, and the state reset at that edge drops it, for a
+       pulse of any length. A driver that sees no error does not write again, so the register keeps its default.
+       Two pulses of no edge two edges apart give a second form: a write at P5 of the first, where the state reset
+       pauses, completes without ``apb_pslverr`` and the second pulse's reset drops it.
+     - high
+     - Release 1.3 (``eco/apb_rtl.patch``) takes the refusal from the APB synchronizer's ready output, which falls one
+       edge before the state reset, so the write is refused with ``apb_pslverr``. The ECO of run 17 adds one gate.
+     - bench runs ``apb_reset`` (a write and a read at every edge offset for pulses across 0, 1 and 6 edges) and
+       ``reset_phases`` (close pulses) with the ECO's patches, formal task ``apb_write_eco``, sign-off ``faults`` on
+       ``signoff/dce_eco2.toml``
+     - fixed in the ECO
    * - DR-24
      - The first ECO script gave the new gate the fourth stage straight from its flop, and drove the fourth stage's
        input from the third stage's inverter, an INVx1. Both flops stand 89 um apart, so two new wires of that
@@ -296,10 +300,11 @@ cafa6e9.
    * - DR-26
      - Two pulses closer than four edges were not described. With a second pulse before the first has passed the
        synchronizer, the handshake flops stay reset from E3 of the first to E(m+4) of the second, and the state
-       reset pauses for one edge between them. The RTL handles it.
+       reset pauses for one edge between them. The RTL handles it. DR-32 corrects the spacing for which this holds.
      - low
      - The interface states how close pulses merge.
-     - not covered by a bench run; the synchronizer alone was simulated with five pulse pairs
+     - bench run ``reset_phases`` with the ECO's patches of release 1.3 (pairs one, two and three edges apart on both
+       resets)
      - specified
    * - DR-27
      - ``STATUS`` was said to read 0 while the core is in reset. With the engines idle, an ``rst_n`` pulse of no edge
@@ -314,7 +319,8 @@ cafa6e9.
        values, so a port may show a ready or valid, and a reset pulse that lies wholly inside a scan shift is lost.
      - low
      - The interface requires both resets after power-up and after scan, with ``scan_en`` at 0.
-     - not covered by a test
+     - bench run ``reset_phases`` with the ECO's patches of release 1.3 checks the order after a scan shift; the loss
+       of a pulse inside a shift is not simulated, because the bench's RTL has no scan chains
      - specified
    * - DR-29
      - For a pulse of no edge, the two inputs of the new gate switch in opposite directions at E3, so the ready reset
@@ -332,3 +338,59 @@ cafa6e9.
      - The interface and the integration notes were corrected.
      - none needed
      - specified
+   * - DR-31
+     - The interface said that an APB write in the first cycle after ``presetn`` takes effect and a read returns the
+       defaults. With the engines enabled before the reset and no traffic, a ``DEVICE`` write at P(m+5) gets
+       ``apb_pslverr`` for m = 0, 1 and 2 and is taken for m = 3, because the engines count as busy until ``STATUS``
+       shows them idle, and ``STATUS`` reads 0x2 at P7 for m = 0.
+     - medium
+     - The interface now says that a write in that cycle is not refused for the reset while the rules of ``DEVICE``,
+       ``SLOT_BASE`` and the maps still apply, and that ``STATUS`` is no default. The RTL is unchanged, and the
+       bring-up sequence, which polls ``STATUS`` first, never meets the refusal.
+     - not covered by a bench run; a simulation of the whole block with 909 ps and 5 ns clocks showed it
+     - specified
+   * - DR-32
+     - Close pulses were said to merge whenever they come closer than four edges. When the second pulse's E1 is
+       E(m+4) of the first, the ready reset is released at E(m+5) of the first for one edge and the state reset
+       pauses for two. An APB write at P5 of the first pulse (m = 0) then completes, takes effect at P6 and is
+       returned to its default at P7.
+     - low
+     - The interface gives the spacing for which pulses merge and says that, one edge further apart, each pulse acts
+       as in the table on its own. Every write that completes still takes effect. The RTL is unchanged.
+     - bench run ``reset_phases`` with the ECO's patches (pulse pairs one, two and three edges apart on both resets,
+       with APB writes checked against the interface)
+     - specified
+   * - DR-33
+     - After a pulse of no edge, a ``CTRL`` write that sets an enable with its setup phase at P2 starts the engine for
+       one ``pclk`` period, the state reset clears ``start_pending`` at P4, and a ``DEVICE`` write at P5 is taken while
+       ``STATUS`` still shows the engine busy. The engine's configuration copy and the register then differ until it
+       is enabled again. The case predates release 1.3.
+     - low
+     - None in the RTL, since release 1.3 is to change the refusal alone. Letting ``start_pending`` decay at the
+       reset instead of clearing it would refuse that write. The interface states the case.
+     - not covered by a bench run; a simulation of the whole block showed it
+     - specified
+   * - DR-34
+     - Wording: "every write that would not take effect gets ``apb_pslverr``" contradicts the rule that a write to a
+       read-only register completes without an error.
+     - low
+     - The interface says that every write which the reset would drop gets ``apb_pslverr``.
+     - none needed
+     - specified
+   * - DR-35
+     - Wording: a read was said to return the registers as they stand at the edge that ends its setup phase, which at
+       P4 is the edge of the first reset. The new table's first row named the fall of ``presetn`` as an edge, its m = 0
+       case left an empty row unexplained, and the first reset table's m = 0 label missed a fall just before an edge.
+     - low
+     - The interface and the RTL comment say "just before the edge", and the rows were reworded.
+     - none needed
+     - specified
+   * - DR-36
+     - The records did not follow the change: DR-23 still read "none in the RTL", the integration notes said that an
+       access before P(m+5) may be dropped, and no bench phase put a write at P2 or P3 or a read at P4, so release
+       1.2's bench passed on both RTLs.
+     - low
+     - DR-23 and the integration notes were updated, and the bench patch of release 1.3 puts a write and a read at
+       every edge offset.
+     - bench run ``apb_reset`` with the ECO's patches
+     - fixed

@@ -301,9 +301,10 @@ reaches the first flop resets its domain whole, as "Interface of the dispatch an
 by edge. The two-edge rule of release 1.1 no longer applies. Software brings a copy up as follows:
 
 #. Assert ``rst_n`` and ``presetn``, then release them in either order.
-#. Wait for the fifth ``pclk`` edge after ``presetn`` rises. Accesses before it may be refused with ``apb_pslverr``,
-   read values from before the reset, or be dropped, as "Interface of the dispatch and combine engine" (Resets) gives
-   edge by edge.
+#. Wait for the fifth ``pclk`` edge after ``presetn`` rises. Accesses before it may be refused with ``apb_pslverr``
+   or read values from before the reset, as "Interface of the dispatch and combine engine" (Resets) gives edge by
+   edge. From release 1.3 no write completes without ``apb_pslverr`` and is then dropped, and a write taken just
+   before the reset is returned to its default by it.
 #. Poll ``STATUS`` until it reads 0x7. It follows the core about two ``pclk`` edges late, so a short core reset may
    not show in it. ``IRQ_STATUS[2]`` records every core reset.
 #. Write ``DEVICE`` (the copy's own device id and the active device mask), ``SLOT_BASE`` and ``EXPERT_MAP0`` to

@@ -506,7 +506,7 @@ and so on. A pulse that is low across m rising edges (E1 to Em) and rises before
      - handshake flops reset at
      - state reset at
      - first edge at which a ready or valid can rise
-   * - falls and rises between two edges (m = 0)
+   * - low at no edge from E1 on (m = 0)
      - E3 and E4
      - E4
      - E5
@@ -522,25 +522,29 @@ and so on. A pulse that is low across m rising edges (E1 to Em) and rises before
 A pulse whose rising edge falls inside the recovery and removal window of the first flop counts as spanning either m
 or m+1 edges, and both cases are handled as in the table. A pulse narrower than the first flop's minimum clear pulse,
 or one that rises before the edge that would be E1, either resets the domain whole or not at all, because every later
-stage comes from the one second flop. Pulses closer than four edges merge: the handshake flops stay reset from E3 of
-the first to E(m+4) of the last, the state reset may pause for one edge between them, and the first edge at which a
-ready or valid can rise is E(m+5) of the last pulse. In Release 1.1 the handshake flops were reset from the third flop
-alone, so each reset had to span at least two rising edges (review case DR-19). From Release 1.2 a pulse of any length
-is handled.
+stage comes from the one second flop. Two pulses merge when the second one's E1 comes no later than E(m+3) of the
+first: the handshake flops stay reset from E3 of the first to E(m+4) of the last, the state reset may pause for one
+edge between them, and the first edge at which a ready or valid can rise is E(m+5) of the last pulse. When the second
+one's E1 is E(m+4) of the first, the handshake reset is released at E(m+5) of the first alone and the state reset
+pauses for two edges. Each pulse then acts as in the table on its own, and a transfer or APB write taken in that gap
+is discarded, or returned to its default, by the second pulse's state reset. In Release 1.1 the handshake flops were
+reset from the third flop alone, so each reset had to span at least two rising edges (review case DR-19). From Release
+1.2 a pulse of any length is handled.
 
 After power-up and after scan, ``rst_n`` and ``presetn`` must each be asserted with ``scan_en`` at 0. Until E(m+5) the
 ports show whatever the flops held, so a ready or valid may be high at E1 to E3. A reset pulse that lies wholly inside
 a scan shift is lost.
 
-The same table holds for ``presetn`` with the edges of ``pclk``, written P1, P2 and so on. The APB side has no readies
-or valids (``apb_pready`` is always 1), so all its registers take their defaults at every edge from P4 to P(m+4).
-``apb_prdata`` and ``apb_pslverr`` have no reset, and ``STATUS`` shows the core's idle state through its synchronizer.
+The same table holds for ``presetn`` with the edges of ``pclk``, written P1, P2 and so on. All the APB side's
+registers take their defaults at every edge from P4 to P(m+4). ``apb_pready`` is always 1, and the synchronizer's
+ready output serves only to refuse writes. ``apb_prdata`` and ``apb_pslverr`` have no reset, and ``STATUS`` shows the
+core's idle state through its synchronizer.
 
 An APB access is decided at the edge that ends its setup phase, and a write takes effect at the edge that ends its
 access phase. A write is refused while the synchronizer's ready output is low, that is for a setup phase that ends at
 P3 to P(m+4), one edge ahead of the state reset. Every write that completes without ``apb_pslverr`` therefore takes
-effect, and every write that would not take effect gets ``apb_pslverr``. A read returns the registers as they stand at
-the edge that ends its setup phase.
+effect, and every write that the reset would drop gets ``apb_pslverr``. A read returns the registers as they stand
+just before the edge that ends its setup phase.
 
 .. list-table:: An APB access whose setup phase ends at a given ``pclk`` edge, for a ``presetn`` pulse across m edges
    :header-rows: 1
@@ -548,7 +552,7 @@ the edge that ends its setup phase.
    * - setup phase ends at
      - write
      - read
-   * - any edge before P3, the fall of ``presetn`` included
+   * - P2 or earlier, edges before ``presetn`` falls included
      - completes without an error and takes effect. From P4 the reset returns the register to its default.
      - returns the values from before the reset
    * - P3 or P4
@@ -558,18 +562,29 @@ the edge that ends its setup phase.
      - refused with ``apb_pslverr``, and changes nothing
      - returns the defaults
    * - P(m+5), the first cycle after the reset
-     - completes without an error and takes effect
-     - returns the defaults
+     - decided as usual. It is not refused for the reset, but the rules of ``DEVICE``, ``SLOT_BASE`` and the maps
+       still apply.
+     - returns the defaults, apart from ``STATUS``
    * - after P(m+5)
      - as usual
      - as usual
 
-For m = 0 a write is refused at P3 and P4 alone, for m = 1 at P3 to P5, and for a pulse across six edges at P3 to
-P10. A read whose setup phase ends at P4 returns the values from before the reset. Its data are taken at P4, the same
-edge at which the registers are first reset, and a read has no effect that the reset could drop, so it is answered as
-a read just before the reset would be. Software learns of the reset from the defaults that later reads return. In
-Release 1.2 the refusal came from the state reset, so a write whose setup phase ended at P3 completed without an error
-and the reset at P4 dropped it (review case DR-23). From Release 1.3 that write is refused.
+For m = 0 the row of P5 to P(m+4) is empty, so a write is refused at P3 and P4 alone. For m = 1 it is refused at P3 to
+P5, and for a pulse across six edges at P3 to P10. A read whose setup phase ends at P4 returns the values from before
+the reset. Its data are taken at P4, the same edge at which the registers are first reset, and a read has no effect
+that the reset could drop, so it is answered as a read just before the reset would be. Software learns of the reset
+from the defaults that later reads return. In Release 1.2 the refusal came from the state reset, so a write whose
+setup phase ended at P3 completed without an error and the reset at P4 dropped it (review case DR-23). From Release
+1.3 that write is refused.
+
+The enables are 0 from P4, and an engine that was enabled before the reset counts as busy until ``STATUS`` shows it
+idle, at least two ``pclk`` edges after the core has stopped it. Until then a write to ``DEVICE``, ``SLOT_BASE`` or a
+map is refused with ``apb_pslverr``, in the first cycle after the reset too. The bring-up sequence, which polls
+``STATUS`` before it writes them, never meets that refusal. A write that sets an enable with its setup phase at P2
+starts the engine for one ``pclk`` period before the reset clears the enable. After a pulse of no edge, a write to
+``DEVICE``, ``SLOT_BASE`` or a map at P5 can then be taken while ``STATUS`` still shows that engine busy. The engine
+loaded its copy of the configuration when it started, so that copy and the register differ until the engine is enabled
+again.
 
 Each reset is also passed into the other domain as a notice that stays asserted until its echo has come back. A reset
 pulse shorter than a period of the other clock, even one that resets its own domain at a single edge, is therefore
@@ -637,7 +652,8 @@ synchronizer, and a data port is not refused by the APB reset itself.
    * - APB
      - served as usual from the kept registers. ``IRQ_STATUS[2]`` records the core reset. ``STATUS`` follows the
        core about two ``pclk`` edges late and may miss a core reset shorter than a ``pclk`` period
-     - a read returns the defaults, and a write takes effect as usual
+     - a read returns the defaults, apart from ``STATUS``. A write is not refused for the reset, but ``DEVICE``,
+       ``SLOT_BASE`` and the maps stay refused until ``STATUS`` shows the engines idle
 
 After a core reset the readies stay low beyond E(m+5), since every engine stays stopped until software clears and sets
 its enable. The peers restart their rounds first, so that both ends of the exchange start from buffer 0.

@@ -42,8 +42,8 @@
 -    // write then is refused, since the reset would drop it.
 -    assign error = !mapped || (apb_pwrite && (refused || !reset_state_n));
 +    // A write is refused from the setup phase that ends one edge before the state reset, since the
-+    // reset at the end of its access phase would drop it. A read is answered from the registers as they
-+    // stand at the end of its setup phase.
++    // reset at the end of its access phase would drop it. A read returns the registers as they stand
++    // just before the edge that ends its setup phase.
 +    assign error = !mapped || (apb_pwrite && (refused || !reset_ready_n));
  
      // RESPONSE FLOPS

@@ -8,7 +8,7 @@ equivalence_check=${EQUIVALENCE_CHECK:?set by checks.mk}
 flow=$root/build/ci-flow
 results=$flow/results/asap7/dce/base
 logs=$root/build/ci-logs
-steps=(function eco model formal place def equivalence early floorplan xcheck scan_shift)
+steps=(function eco eco2 model formal place def equivalence early floorplan xcheck scan_shift)
 
 mkdir -p "$logs"
 rm -f "$logs"/*.status "$logs"/*.log
@@ -29,9 +29,11 @@ export -f signoff_run
 step function - 5400 bash -c 'signoff_run "$@"' - signoff/dce.toml --only lock,design,bench,mutants,coverage \
     --out build/ci-signoff &
 
-# The ECO's configuration reads the patched copies that make builds.
+# The ECOs' configurations read the patched copies that make builds.
 step eco - 1800 bash -c '"$1" --no-print-directory eco-sources && signoff_run signoff/dce_eco.toml --only lock,design,bench \
     --out build/ci-eco-signoff' - "$make_command" &
+step eco2 - 1800 bash -c '"$1" --no-print-directory eco2-sources && signoff_run signoff/dce_eco2.toml --only lock,design,bench \
+    --out build/ci-eco2-signoff' - "$make_command" &
 step model - 300 python3 model/test_model.py &
 step formal - 2400 env DCE_FORMAL_BUILD="$root/build/ci-formal" tests/formal/run.sh &
 

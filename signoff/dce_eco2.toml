@@ -186,4 +186,4 @@ reason = "configuration copied into clk only on the synchronised rise of an engi
 # FAULTS
 [[fault]]
 patch = "tests/cases/fault_apb_refusal.patch"
-fails = "bench:run/test=apb_reset_edges"
+fails = "bench:run/test=apb_reset"
