@@ -5,18 +5,21 @@ The chip carries four copies of ``dce``, one in each compute quadrant, with the 
 station. Every copy is the same hardened block, so one set of views serves all four. What the ports carry is
 specified in "Interface of the dispatch and combine engine".
 
-Release 1.2 is run 16, the ECO of run 15 that lets a reset pulse of any length reset its domain whole. It keeps run
-15's pins, outline, clock tree and the place of every cell, and adds two cells at the core reset synchronizer ("ECO of
-release 1.2" in ``runs/``). Take the views of run 16, which ``make eco-handoff`` writes into ``build/handoff-eco``. The
-views of run 15 in ``build/handoff`` hold the short-reset fault of review case DR-19 and must not be used. The tables
-below come from run 15 (``make`` at b44ed5d, then ``make signoff`` at af349c1) unless they name run 16. The hand-off
-reports of run 16 give the same clock arrivals, scan chains and hold buffers as run 15's, and two more cells.
+Release 1.3 is run 17. Run 16, the ECO of run 15 in release 1.2, lets a reset pulse of any length reset its domain
+whole, and run 17, the ECO of run 16, refuses every APB write that the APB reset would drop. Both keep run 15's pins,
+outline, clock tree and the place of every cell. Run 16 adds two cells at the core reset synchronizer and run 17 one
+gate at the APB register file ("ECO of release 1.2" and "ECO of release 1.3" in ``runs/``). Take the views of run 17,
+which ``make eco2-handoff`` writes into ``build/handoff-eco2``. The netlists and layouts of run 15 (``build/handoff``)
+and run 16 (``build/handoff-eco``) hold the faults of review cases DR-19 and DR-23 and must not be used. The tables
+below come from run 15 (``make`` at b44ed5d, then ``make signoff`` at af349c1) unless they name a later run. The
+hand-off reports of runs 16 and 17 give the same clock arrivals, scan chains and hold buffers as run 15's, and two
+and three more cells.
 
 Views
 -----
 
-``make eco-handoff`` writes the views of run 16 into ``build/handoff-eco`` from the ECO's routed database, with the
-same rules as ``make handoff`` for run 15. Each timing view, each set of
+``make eco2-handoff`` writes the views of run 17 into ``build/handoff-eco2`` from its routed database, with the same
+rules as ``make handoff`` for run 15. Each timing view, each set of
 constraints and each clock report comes from a session with one corner loaded, because with several loaded the fast
 view takes the slow clock-to-output. ``MANIFEST`` lists every file with its run, commit and checksum.
 

@@ -228,3 +228,12 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - not run (incremental)
      - 0
      - 8,821
+   * - `17 <17-eco.rst>`_
+     - ``make eco2`` at 40d0c59, the ECO of release 1.3 on run 16's final database
+     - ECO, GDS, hand-off
+     - +41.4
+     - 0
+     - +14.1
+     - not run (incremental)
+     - 0
+     - 8,821
