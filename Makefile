@@ -244,7 +244,9 @@ SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 ECO2_SIGNOFF_ARGS ?=
-SIGNOFF_CORES ?= 5
+# Three runs at 5 cores each, beside a CI run and an equivalence job, took 43 GB, and the kernel stopped one of them.
+# At 4 cores each they run fewer tools at once and leave more room on the 48 GB machine.
+SIGNOFF_CORES ?= 4
 SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
 
 .PHONY: signoff-dce signoff-eco signoff-eco2

@@ -55,7 +55,8 @@ derates out, because the top applies its own to the instance. The scan chain ord
 the flow to ``scan_chains.txt`` in its results. ``make checks`` holds the views to the block: the LEF's pins to the
 RTL's ports and their planned edges and layers, each Liberty view to the block's own port timing within 5 ps, and
 each generated SDC, read with the netlist and SPEF in a fresh timer session, to the sign-off slacks within 3 ps.
-On run 16, in the release run of 7cef838, every item passed, within the same 3.1, 3.5 and 3.4 ps as run 15's.
+On run 17, in the record run of 40d0c59, every item passed, within the same 3.1, 3.5 and 3.4 ps as run 15's, and
+on run 16, in the release run of 7cef838, as well.
 On run 15, with the views of ef16f01, every item passed. The views are within 3.1 ps (slow), 3.5 ps (fast) and 3.4
 ps (typical) of the block on the sampled ports, and where they differ they ask more setup than the block needs. The
 views of release 1.0 (0e1a69b) were up to 5.9 ps pessimistic at SS, because the router's timer wrote them with the

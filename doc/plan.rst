@@ -206,7 +206,10 @@ reset while the third or the fourth flop is low, so their reset begins one edge 
 it. Only the first flop sees the asynchronous edge, so every other flop sees the reset at a known clock edge, and a
 ready is low at every edge at which the state behind it is cleared, for a pulse of any length. Release 1.1 took the
 ready reset from the third flop alone, and a pulse that spanned no rising edge let the readies load from state that
-was not yet cleared (DR-19). Release 1.2 adds the gate by an ECO on the released layout.
+was not yet cleared (DR-19). Release 1.2 adds the gate by an ECO on the released layout. The APB register file
+refuses writes from the same ready output of its synchronizer, so a write whose access phase ends at a state reset
+edge is refused with ``apb_pslverr`` rather than dropped. Release 1.1 and 1.2 took that refusal from the fourth
+flop, which let a write at the fourth edge complete and be lost (DR-23), and release 1.3 adds it by a second ECO.
 
 What a reset of one domain alone does to every beat in flight:
 

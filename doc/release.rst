@@ -1,36 +1,38 @@
-Release 1.2 of the dispatch and combine engine
+Release 1.3 of the dispatch and combine engine
 ==============================================
 
-Release 1.2 is the ``dce`` block of release 1.1 with one functional ECO: a reset pulse of any length now resets its
-domain whole. The frozen RTL of commit ef68dd2 and run 15's layout stay as they are, and ``make`` still rebuilds run
-15. The fix and its tests are patches in ``eco/``, which make applies to copies of ``rtl/`` and ``tb/``, and ``make
-eco`` changes run 15's routed database by script into run 16 ("ECO of release 1.2" in ``runs/``). The release commit
-is 7cef838. ``make signoff ECO_SIGNOFF_ARGS=--release`` in a clean worktree of it, from an empty build folder, rebuilt
-both levels to GDS and gave ``SIGNOFF PASS`` for ``dce_eco`` with the record and the release bars met, and ``SIGNOFF
-PASS`` for ``dce``, and the project's checks all passed on run 16 ("ECO of release 1.2" in ``runs/``).
+Release 1.3 is the ``dce`` block of release 1.2 with one more functional ECO: no APB write completes without
+``apb_pslverr`` and is then dropped by the APB reset. The frozen RTL of commit ef68dd2, run 15's layout and release
+1.2's ECO (run 16) stay as they are, and ``make`` and ``make eco`` still rebuild runs 15 and 16. The fix and its tests
+are further patches in ``eco/``, applied after release 1.2's, and ``make eco2`` changes run 16's routed database by
+script into run 17 ("ECO of release 1.3" in ``runs/``). The release commit is the commit that adds this note, and
+its sign-off runs are recorded in "ECO of release 1.3" in ``runs/``.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-Release 1.1 (commit 9199d5c) asked the chip's reset controller to hold each reset low across two rising edges of its
-own clock. A shorter ``rst_n`` pulse reset the handshake flops at one edge and the state at the next, so at that
-edge token-in, receive-in and return-in took beats while stopped, dispatch-out, expert-out and combine-out sent beats
-of discarded traffic, and the combine readout later lost a line (review cases DR-19 to DR-22). In release 1.2:
+Release 1.2 (commit 7cef838) refused APB writes from the state reset of the APB synchronizer. A write whose setup
+phase ended at the third ``pclk`` edge after ``presetn`` fell therefore completed without an error, and the state
+reset at the fourth edge dropped it, for a pulse of any length (review case DR-23). A driver that sees no error does
+not write again, so the register silently kept its default. In release 1.3:
 
-- The synchronizer holds the ready reset low while the state reset lasts (``reset_ready_n = third_stage &&
-  reset_state_n``). "Interface of the dispatch and combine engine" (Resets) gives the edges for a pulse of any
-  length on either reset, and the two-edge rule is withdrawn.
-- The ECO adds two cells at the core reset synchronizer, a NOR2x1 for the AND and an INVx3 that drives the fourth
-  stage, and reroutes eight nets. Pins, pin order, outline, clock tree and the place of every other cell are run
-  15's, which the ECO's sign-off configuration ``signoff/dce_eco.toml`` holds with a ``[frozen]`` table. It needed no
-  exception.
-- The bench runs ``core_reset`` and ``apb_reset`` pulse each reset for 0, 1 and 6 edges in mid-traffic on every
-  interface. On the released RTL ``core_reset`` fails at the pulse of no edge, and on the patched RTL all twelve runs
-  pass. A planted fault puts the short reset back and must fail ``core_reset``.
-- The formal task ``pending_short_eco`` proves the combine readout equal to its surviving mutant behind the patched
-  synchronizer, with ``rst_n`` pulses of any length, and ``pending_short_released`` shows the same check failing on
-  the released one.
-- Readies can rise again one ``clk`` edge later than in release 1.1, at E(m+5) for a pulse across m edges.
+- The register file takes the refusal from the synchronizer's ready output, which falls one edge earlier, so a write
+  is refused for a setup phase that ends at P3 to P(m+4). Every write that completes without ``apb_pslverr`` takes
+  effect. "Interface of the dispatch and combine engine" (Resets) gives the outcome of a write and a read at every
+  edge, the first cycle after the reset with the map refusal rules, and the spacing at which close pulses merge.
+- The ECO adds one gate, a NOR2x1 of the third and fourth stages at the one pin where the state reset entered the
+  refusal, and reroutes four nets. Pins, pin order, outline, clock tree and the place of every other cell are run
+  16's, which ``signoff/dce_eco2.toml`` holds with a ``[frozen]`` table. It needed no exception.
+- The bench run ``apb_reset`` puts a write and a read at every edge from P-1 to P(m+6) of pulses across 0, 1 and 6
+  edges in traffic, and ``reset_phases`` adds falls and rises near clock edges, both outcomes of the recovery window,
+  close pulses, a 1 ps pulse and a reset around a scan shift, on both resets. On release 1.2's RTL ``apb_reset``
+  fails at the write at P3, and on release 1.3 all twelve runs pass. A planted fault puts the old refusal back and
+  must fail ``apb_reset``.
+- The formal task ``apb_write_eco`` proves that a write to a read-write register completes without ``apb_pslverr``
+  exactly when it takes effect, for ``presetn`` pulses of any length and any legal APB sequence, and
+  ``apb_write_released`` fails on release 1.2.
+- A review of the change raised DR-31 to DR-36, all in the specification's wording or its records. The RTL needed no
+  further change for them.
 
 Contents
 --------
@@ -40,9 +42,9 @@ Contents
 - Constraints for the functional and scan shift modes in ``constraints/``.
 - The layout flow (``Makefile``, ``flow/``, with the tool settings in ``tools/``) and the sign-off configuration in
   ``signoff/``.
-- The ECO: the patches in ``eco/``, its script ``flow/eco.tcl`` and make rules ``eco.mk``, and its sign-off
-  configuration ``signoff/dce_eco.toml``.
-- The hand-off views of run 16 that ``make eco-handoff`` writes, listed in "Integration notes for the dispatch and
+- The ECOs: the patches in ``eco/``, their scripts ``flow/eco.tcl`` and ``flow/eco2.tcl``, make rules ``eco.mk``
+  and ``eco2.mk``, and sign-off configurations ``signoff/dce_eco.toml`` and ``signoff/dce_eco2.toml``.
+- The hand-off views of run 17 that ``make eco2-handoff`` writes, listed in "Integration notes for the dispatch and
   combine engine".
 - The interface specification, the plan, the design review and the integration notes in ``doc/``, and the run records
   in ``runs/``.
@@ -50,20 +52,21 @@ Contents
   hand-off views), run by ``make checks``, the formal checks of the surviving mutants (``make formal``), and ``make
   ci``.
 - Nine faults of the design review, put back by patches in ``tests/cases/``, which every whole sign-off run of
-  ``dce`` plants and the bench must catch, and the short-reset fault, which the ECO's sign-off plants.
+  ``dce`` plants and the bench must catch, the short-reset fault, which the sign-off of release 1.2's ECO plants, and
+  the APB refusal fault, which that of release 1.3's ECO plants.
 
 Figures
 -------
 
-.. list-table:: Run 16 (``make signoff ECO_SIGNOFF_ARGS=--record`` at 52b6a4b in a clean worktree)
+.. list-table:: Run 17 (``make signoff ECO2_SIGNOFF_ARGS=--record`` at 40d0c59 in a clean worktree)
    :header-rows: 1
 
    * - figure
      - target
-     - run 16
+     - run 17
    * - setup slack at SS with 5% OCV
      - at least 0
-     - +43.7 ps in ``func``, +99.3 ps in ``shift``
+     - +43.6 ps in ``func``, +99.2 ps in ``shift``
    * - hold slack
      - at least 0
      - +13.75 ps at FF, +20.0 ps at TT, +32.6 ps at SS, in both modes
@@ -72,7 +75,7 @@ Figures
      - 131.868 by 259.470 um (34,216 um2)
    * - cells
      - about 50,000
-     - 47,248 after synthesis of the patched RTL, 60,262 placed
+     - 46,754 after synthesis of the RTL with both patches, 60,263 placed
    * - combine sustained rate
      - at least 90%
      - 99.5%
@@ -97,9 +100,9 @@ Figures
    * - power on the workload
      -
      - 91.8 mW (estimate)
-   * - ECO against run 15
+   * - ECO against run 16
      - the ECO's own goals
-     - 2 cells added, none removed, resized or moved, 8 nets rerouted
+     - 1 cell added, none removed, resized or moved, 4 nets rerouted
 
 Known weaknesses and estimates
 ------------------------------
@@ -127,14 +130,16 @@ Known weaknesses and estimates
 - Hold at FF has +13.75 ps of margin, set by the shift links on one clock leaf, and a flat chip top may read 4 to 6
   ps less.
 - The timing views ask up to 3.5 ps more setup than the block needs on ``rcv_scale[7]``, for a cause not yet found.
-- An APB write whose access phase ends at the fourth ``pclk`` edge after ``presetn`` falls completes without
-  ``apb_pslverr`` and is dropped, for a pulse of any length (review case DR-23). The ECO does not change it, and no
-  bench run checks it.
-- The bench pulses each reset at one clock phase. Rises within the first flop's recovery window, pulses narrower than
-  its clear pulse, two pulses close together and a reset during scan are specified but not simulated (review cases
-  DR-25, DR-26 and DR-28).
-- The equivalence tool left the ECO's routed database against the patched RTL undecided. The patched netlist is
-  proven equal to the patched RTL (``make eco-equivalence``), and sign-off's ``equiv`` check proves the routed
-  database equal to that netlist.
-- Sign-off keeps one record file, ``runs/signoff.csv``, and the ECO's figures stand there under the name
-  ``dce_eco``, beside those of ``dce``.
+- The bench has no delays. A fall within the first flop's clear-to-output and setup time before an edge, which moves
+  E1 to the next edge, is left to timing. A rise in the recovery window is simulated as its two outcomes only, a
+  pulse narrower than the clear pulse as 1 ps, which the RTL always takes whole, and a reset during a scan shift
+  resets as usual in the bench, whose RTL has no scan chains (review cases DR-25 and DR-28).
+- A map write in the first cycle after ``presetn`` with the engines enabled before it (DR-31), and a map write at P5
+  taken while an engine started at P2 still runs (DR-33), were shown in the review's simulations and are specified,
+  but no bench run checks them. DR-33 is not fixed in the RTL.
+- The formal APB write check covers the read-write registers, not ``IRQ_STATUS``, the read-only registers or reads.
+- The equivalence tool left the routed databases of both ECOs against their patched RTL undecided. Each patched
+  netlist is proven equal to its patched RTL (``make eco-equivalence``, ``make eco2-equivalence``), and sign-off's
+  ``equiv`` check proves each routed database equal to its netlist.
+- Sign-off keeps one record file, ``runs/signoff.csv``, and the ECOs' figures stand there under the names
+  ``dce_eco`` and ``dce_eco2``, beside those of ``dce``.

@@ -91,3 +91,65 @@ Equivalence
 patched RTL was tried again. With the default job it ended INCONCLUSIVE after 941 s ("no relation between the
 registers was found; name the reset"), as for run 16. With both resets named, six cycles of reset and unset registers
 chosen after the reset, it used up its search at 2,059 s and was INCONCLUSIVE again (``tools/README.rst``).
+
+Sign-off
+--------
+
+Before the whole run, ``signoff run signoff/dce_eco2.toml --only frozen,goals,electrical,slack`` on the first layout
+passed ``frozen`` 6 of 6, ``electrical`` 13 of 13 and ``slack`` 42 of 42, so the new wires keep the transition and
+capacitance limits. ``make signoff ECO2_SIGNOFF_ARGS=--record`` then ran in a clean worktree of 40d0c59 on the results
+of runs 15 to 17, with the sign-off runs of the three levels side by side at 5 cores each. The run of release 1.3's
+ECO gave::
+
+    PASS  frozen       6 of 6 items passed, 403 s
+    PASS  electrical   13 of 13 items passed, 1259 s
+    PASS  slack        42 of 42 items passed, 1263 s
+    PASS  bench        16 of 16 items passed, 2410 s
+    PASS  clocks       16 of 16 items passed, 6402 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 307 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dce_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table:: Sign-off figures, run 16 (release 1.2 record) against run 17
+   :header-rows: 1
+
+   * - figure
+     - run 16
+     - run 17
+   * - setup at SS, ``func`` and ``shift``
+     - +43.7, +99.3 ps
+     - +43.6, +99.2 ps
+   * - hold at FF, TT and SS
+     - +13.75, +20.0, +32.6 ps
+     - +13.75, +20.0, +32.6 ps
+   * - cells placed, cell area
+     - 60,262, 8,820.7 um2
+     - 60,263, 8,820.8 um2
+   * - wire length
+     - 659,628 um
+     - 659,634 um
+   * - power on the workload
+     - 91.785 mW
+     - 91.785 mW
+   * - surviving mutants
+     - two control mutants, 92 and 99
+     - the same two
+
+Sign-off counted 1 cell added and 4 nets rerouted, as the script did. Synthesis of the RTL with both patches gave
+46,754 cells, against 47,248 for release 1.2's, because it took other choices elsewhere. The ECO keeps run 16's
+netlist apart from its gate, and ``equiv`` proves it equal to the new netlist. The run of ``signoff/dce_eco.toml`` on
+run 16 beside it gave ``SIGNOFF PASS dce_eco: 31 passed``, its record 17 of 17 among them, with its clocks check at
+6,039 s of 10,800 s. The project's checks passed 7 of 7 on run 17, and the views of run 17 agreed with the block
+(excerpt)::
+
+    PASS  func SS slack    setup 43.12 and hold 32.57 ps, sign-off 43.59 and 32.57; 6994 endpoints at ports within 0.65 ps
+    PASS  Liberty slow     71 ports of 7 interfaces within 3.1 ps (view against block: rcv_scale[7] setup 239.9 against 243.0 ps); input hold within 3.9 ps, not judged
+    PASS  func FF slack    setup 234.48 and hold 13.75 ps, sign-off 234.12 and 13.75; 7130 endpoints at ports within 0.41 ps
+    PASS  Liberty fast     71 ports of 7 interfaces within 3.5 ps (view against block: rcv_scale[7] setup 358.6 against 362.0 ps); input hold within 4.2 ps, not judged
+    PASS  Liberty typical  71 ports of 7 interfaces within 3.4 ps (view against block: rcv_scale[7] setup 317.0 against 320.3 ps); input hold within 4.5 ps, not judged
+
+The run of ``signoff/dce.toml`` on run 15 did not finish. Six minutes in, while a CI run of the project and an
+equivalence job shared the machine, memory in use reached 43 GB of 48 and the kernel's out-of-memory killer stopped
+it (``Out of memory: Killed process 1934 (python3) ... anon-rss:6193604kB``). The command therefore ended with exit 2
+after 122 minutes. ``make signoff`` now gives each of the three runs 4 cores.

@@ -237,3 +237,12 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - not run (incremental)
      - 0
      - 8,821
+   * - `17 <17-eco.rst>`__
+     - ``make signoff ECO2_SIGNOFF_ARGS=--record`` at 40d0c59 in a clean worktree, on the results of runs 15 to 17
+     - sign-off of runs 16 and 17, checks, hand-off; the run of ``dce`` stopped for want of memory
+     - +41.4
+     - 0
+     - +14.1
+     - not run (incremental)
+     - 0
+     - 8,821

@@ -29,3 +29,18 @@ dce_eco,setup_slack_ns,0.043656
 dce_eco,synth_cells,47248
 dce_eco,timed_endpoints,52378
 dce_eco,wire_length_um,659628
+dce_eco2,bench_combine_sustained_pct,99.5
+dce_eco2,bench_dispatch_latency_cycles,3
+dce_eco2,cell_area_um2,8820.78
+dce_eco2,core_area_um2,32543.9
+dce_eco2,die_area_um2,34215.8
+dce_eco2,excepted_endpoints,1060
+dce_eco2,exceptions,14
+dce_eco2,hold_slack_ns,0.01375
+dce_eco2,max_delays_ns,0.909
+dce_eco2,period_ns,0.909
+dce_eco2,power_mw,91.7847
+dce_eco2,setup_slack_ns,0.043588
+dce_eco2,synth_cells,46754
+dce_eco2,timed_endpoints,52378
+dce_eco2,wire_length_um,659634
