@@ -5,8 +5,10 @@ Release 1.3 is the ``dce`` block of release 1.2 with one more functional ECO: no
 ``apb_pslverr`` and is then dropped by the APB reset. The frozen RTL of commit ef68dd2, run 15's layout and release
 1.2's ECO (run 16) stay as they are, and ``make`` and ``make eco`` still rebuild runs 15 and 16. The fix and its tests
 are further patches in ``eco/``, applied after release 1.2's, and ``make eco2`` changes run 16's routed database by
-script into run 17 ("ECO of release 1.3" in ``runs/``). The release commit is the commit that adds this note, and
-its sign-off runs are recorded in "ECO of release 1.3" in ``runs/``.
+script into run 17 ("ECO of release 1.3" in ``runs/``). The release commit is f110bb0. ``make signoff
+ECO2_SIGNOFF_ARGS=--release`` in a clean worktree of it, from an empty build folder, rebuilt the three levels to GDS
+and gave ``SIGNOFF PASS`` for ``dce_eco2`` with the record and the release bars met, and for ``dce_eco`` and ``dce``,
+and the project's checks all passed on run 17 ("ECO of release 1.3" in ``runs/``).
 
 Changes from release 1.2
 ------------------------

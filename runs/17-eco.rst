@@ -153,3 +153,37 @@ The run of ``signoff/dce.toml`` on run 15 did not finish. Six minutes in, while 
 equivalence job shared the machine, memory in use reached 43 GB of 48 and the kernel's out-of-memory killer stopped
 it (``Out of memory: Killed process 1934 (python3) ... anon-rss:6193604kB``). The command therefore ended with exit 2
 after 122 minutes. ``make signoff`` now gives each of the three runs 4 cores.
+
+Release run
+-----------
+
+``make signoff ECO2_SIGNOFF_ARGS=--release`` ran in a clean worktree of f110bb0, the release commit, from an empty
+build folder, with nothing else on the machine. It rebuilt run 15 from synthesis to GDS, both ECOs and the hand-off of
+run 17 in 9 minutes, each DEF equal byte for byte to the earlier builds, proved both patched netlists equal to their
+RTL, signed off the three levels side by side at 4 cores each (at most 41 GB in use), and ran the project's checks
+and the hand-off reports on run 17. It ended with exit 0 after 104 minutes::
+
+    PASS  clocks       16 of 16 items passed, 5246 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 266 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dce_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+    SIGNOFF PASS dce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+    PASS  faults       9 of 9 items passed, 498 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    latency      pass    205 s
+    stages       pass    119 s
+    routed       pass      9 s
+    floorplan    pass     14 s
+    scan_shift   pass      2 s
+    xcheck       pass      2 s
+    views        pass    217 s
+    7 passed, 0 failed
+
+The release bars of ``dce_eco2`` were met (``release`` true in its report, nothing open). The clocks checks took 4,831
+s (``dce_eco``), 5,053 s (``dce``) and 5,246 s (``dce_eco2``). The hand-off manifest of run 17 names f110bb0 with no
+local change.

@@ -246,3 +246,12 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - not run (incremental)
      - 0
      - 8,821
+   * - `17 <17-eco.rst>`__
+     - ``make signoff ECO2_SIGNOFF_ARGS=--release`` at f110bb0 in a clean worktree, from an empty build folder
+     - GDS of three levels, release sign-off, checks, hand-off
+     - +41.4
+     - 0
+     - +14.1
+     - not run (incremental)
+     - 0
+     - 8,821
