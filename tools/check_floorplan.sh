@@ -6,6 +6,7 @@ results=${1:-$root/build/flow/results/asap7/dce/base}
 chains=${2:-$results/scan_chains.txt}
 work=${3:-$root/build/dft/check}
 floorplan_settings=${FLOORPLAN_DIR:-$root/build/flow/floorplan}/floorplan.mk
+flow_settings=${DESIGN_CONFIG:-$root/flow/config.mk}
 place_route=${PLACE_ROUTE_EXE:-laypnr}
 
 command -v "$place_route" >/dev/null || { echo "check_floorplan: $place_route not found" >&2; exit 1; }
@@ -32,7 +33,7 @@ for stage in 2_floorplan $placed; do
     [ -s "$work/$stage.def" ] || { echo "check_floorplan: no DEF from $stage.odb" >&2; exit 1; }
 done
 
-arguments=(--floorplan "$work/2_floorplan.def" --settings "$root/flow/config.mk" --settings "$floorplan_settings")
+arguments=(--floorplan "$work/2_floorplan.def" --settings "$flow_settings" --settings "$floorplan_settings")
 if [ -n "$placed" ]; then
     arguments+=(--placed "$work/$placed.def")
     if [ -f "$chains" ]; then

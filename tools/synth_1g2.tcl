@@ -22,7 +22,9 @@ set_port_buffer BUFx2_ASAP7_75t_L
 
 # REGISTERS
 # Registers stay as written and in their own polarity, so that sign-off and equivalence can pair them.
-set_register_policy keep
+# Copies of registers without a reset need -unreset, under which a copy may power up unlike its source until
+# the register first loads.
+set_register_policy -unreset keep
 set_keep_registers
 set_design_rules -same_polarity
 set_memory_limit 16384
@@ -31,6 +33,12 @@ set_thread_count $::env(NUM_CORES)
 
 read_rtl -top dce -parameter COMBINE_LANES=$::env(COMBINE_LANES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# FANOUT
+# At 833 ps the adders' subtract control reaches 57 to 78 cells and some control registers 33 to 39, over the
+# 32 that a pipeline register may drive after routing. The copies share those readers out.
+set_register_copies -max_fanout 28 {u_dispatch.* u_receive.* u_combine.*}
+set_register_copies -count 3 {u_combine.g_lane*.u_lane.u_add.align_subtract}
 
 # The stages guide the equivalence check and leave the netlist as it is.
 synthesize -effort high -stages $output/stages

@@ -4,6 +4,13 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 design=${1:-$root/rtl}
 work=${2:-$root/build/dft/xcheck}
+# Core period in ps. An empty one fails, because the caller could not read it.
+period=${3-909}
+
+if [[ ! $period =~ ^[0-9]+$ ]]; then
+    echo "xcheck: core period '$period' is not a whole number of ps" >&2
+    exit 1
+fi
 
 command -v poppy >/dev/null || { echo "xcheck: poppy not found" >&2; exit 1; }
 mkdir -p "$work"
@@ -36,7 +43,7 @@ fi
 
 # Four-state run, registers start unknown
 status=0
-timeout 900 poppy sim "${options[@]}" --threads 4 --build-threads 4 --seed 1 --top dce_xcheck_tb \
+timeout 900 poppy sim "${options[@]}" --threads 4 --build-threads 4 --seed 1 --top dce_xcheck_tb -G CORE_PERIOD=$period \
     "${sources[@]}" "$root/tests/xcheck/dce_xcheck_tb.sv" \
     > "$work/xcheck.log" 2>&1 || status=$?
 
