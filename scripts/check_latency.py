@@ -61,8 +61,12 @@ def judge(name, value, limit, detail=""):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default=str(root / "rtl"), help="folder of the RTL files that design.json names")
+    parser.add_argument("--period", type=float, default=909.0, help="core clock period in ps")
     parser.add_argument("--work", default=str(root / "build" / "checks-latency"))
     arguments = parser.parse_args()
+    if not arguments.period > 0.0:
+        fail(f"core clock period of {arguments.period:g} ps is not positive")
+    period_argument = f"+period_ns={arguments.period / 1000.0:g}"
 
     design = json.loads((root / "design.json").read_text())
     rtl = [Path(arguments.rtl) / Path(path).name for path in design["files"]]
@@ -75,7 +79,7 @@ def main():
 
     # COMBINE
     bench = root / "tests" / "latency" / "combine_latency_tb.sv"
-    output, log = build_and_run("combine", "combine_latency_tb", models + rtl + [bench], work, [])
+    output, log = build_and_run("combine", "combine_latency_tb", models + rtl + [bench], work, [period_argument])
     figures = figures_of(output)
     if "LATENCY MEASURED" not in output.splitlines() or "combine_latency_cycles" not in figures:
         for line in output.splitlines():
@@ -91,7 +95,7 @@ def main():
     # DISPATCH
     bench_files = [root / path for path in design["bench"]["files"]]
     output, log = build_and_run("dispatch", design["bench"]["top"], models + rtl + bench_files, work,
-                                ["+test=workload", "+period_ns=0.909"])
+                                ["+test=workload", period_argument])
     figures = figures_of(output)
     lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
     if not lines or lines[-1].strip() != "BENCH PASS" or "dispatch_latency_cycles" not in figures:

@@ -159,15 +159,28 @@ def check_lef(arguments):
            f"{PLACE_TOLERANCE} um), such as {wrong[:3]}; {len(unplanned)} ports without a plan {unplanned[:3]}"
            if wrong or unplanned
            else f"{summary}; the farthest pin lies {worst * 1000:.0f} nm from its planned place")
+
+    # A drop-in replacement keeps the abstract of the part that it replaces, supply pins included.
+    if arguments.reference_lef:
+        reference_size, reference_pins = read_lef_pins(Path(arguments.reference_lef), arguments.top)
+        differing = sorted(name for name in set(pins) | set(reference_pins) if pins.get(name) != reference_pins.get(name))
+        record("LEF against the replaced part", size == reference_size and not differing,
+               f"size {size[0]} by {size[1]} against {reference_size[0]} by {reference_size[1]}; {len(differing)} pins "
+               f"differ in use, direction or shapes, such as {differing[:4]}"
+               if size != reference_size or differing
+               else f"size {size[0]} by {size[1]} and {len(pins)} pins with their use, direction and shapes equal to "
+                    f"{arguments.reference_lef}")
     return ports
 
 
 # TIMING SESSIONS
-def library_lists(work):
+def library_lists(work, settings):
     names = {"slow": "SLOW_LIB_FILES", "fast": "FAST_LIB_FILES", "typical": "TYPICAL_LIB_FILES"}
+    if not Path(settings).is_file():
+        raise Unreadable(f"missing file {settings}")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     command = ["make", "--no-print-directory", "-s", "-f", f"{flow_home}/Makefile",
-               f"DESIGN_CONFIG={ROOT}/flow/config.mk", f"FLOW_HOME={flow_home}", f"WORK_HOME={work}",
+               f"DESIGN_CONFIG={Path(settings).resolve()}", f"FLOW_HOME={flow_home}", f"WORK_HOME={work}",
                "TYPICAL_LIB_FILES=$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)"] + [f"print-{name}" for name in names.values()]
     output = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=300).stdout
     lists = {}
@@ -360,7 +373,7 @@ def check_timing(arguments, ports):
     if not same:
         return
 
-    libraries = library_lists(work)
+    libraries = library_lists(work, arguments.settings)
     references = {(mode, corner): signoff_endpoints(arguments.signoff, mode, corner)
                   for mode in MODES for corner in CORNERS}
     timed = set()
@@ -413,10 +426,12 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--signoff", required=True, help="output folder of the sign-off run of this layout")
     parser.add_argument("--floorplan", required=True, help="floorplan.mk of the floorplan step")
+    parser.add_argument("--settings", default=str(ROOT / "flow" / "config.mk"), help="flow settings of the layout")
     parser.add_argument("--rtl", default=str(ROOT / "rtl" / "dce.sv"))
     parser.add_argument("--top", default="dce")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--reference-lef", help="LEF of the part that this layout replaces, which its LEF must equal")
     arguments = parser.parse_args()
     Path(arguments.work).mkdir(parents=True, exist_ok=True)
 

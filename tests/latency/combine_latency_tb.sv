@@ -78,7 +78,14 @@ module combine_latency_tb;
         .scan_out    (scan_out)
     );
 
-    always #0.4545 clk = !clk;
+    // CLOCKS
+    real period_ns = 0.909;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever #(period_ns / 2.0) clk = !clk;
+    end
+
     always #2.5 pclk = !pclk;
 
     // CYCLE COUNT

@@ -2,7 +2,8 @@
 `timescale 1ps/1ps
 module dce_xcheck_tb;
 
-    localparam int CORE_HALF_PERIOD = 455;
+    parameter int CORE_PERIOD = 909;         // ps
+    localparam int CORE_HALF_PERIOD = (CORE_PERIOD + 1) / 2;
     localparam int APB_HALF_PERIOD = 2500;
     localparam int SETTLE_CYCLES = 8;        // reset synchronizer depth and margin
 
