@@ -7,6 +7,8 @@ COMBINE_LANES ?= 8
 RTL_FILES ?= $(wildcard $(CURDIR)/rtl/*.sv)
 CONSTRAINTS ?= $(CURDIR)/constraints
 SDC := $(CONSTRAINTS)/dce_func.sdc
+# The mode constraints are $(CONSTRAINTS)/$(SDC_PREFIX)MODE.sdc: dce_func.sdc and dce_shift.sdc here.
+SDC_PREFIX := dce_
 
 # The layout steps read the functional constraints with scan_en left free. Held at 0, the scan enable
 # tree has no slew at the timer, so repair never sizes it, and sign-off then finds slow edges at the
@@ -14,6 +16,8 @@ SDC := $(CONSTRAINTS)/dce_func.sdc
 FLOW_SDC := $(BUILD)/dce_flow.sdc
 FLOW_SDC_EDIT := /^set_case_analysis 0 \[get_ports scan_en\]$$/d
 CONFIG := flow/config.mk
+# Synthesis reads tools/synth.tcl, and a build that gives another script names it here for its stamp.
+SYNTH_INPUTS :=
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -45,10 +49,11 @@ HANDOFF_AFTER ?= $(STAMPS)/final
 
 ifndef HANDOFF_ONLY
 $(STAMPS)/synth: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(TOOL_VALUES) --value "COMBINE_LANES=$(COMBINE_LANES)"
+	@$(STAMP) $@ $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(SYNTH_INPUTS) $(TOOL_VALUES) --value "COMBINE_LANES=$(COMBINE_LANES)"
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	@$(STAMP) $@ $< $(CONFIG):-+SYNTHESIS+CELLS+CORNERS+FLOORPLAN flow/floorplan.py flow/pdn.tcl flow/pdn_vias.tcl flow/scan_swap.tcl --value "$(FLOW_SDC_EDIT)"
+	@$(STAMP) $@ $< $(CONFIG):-+SYNTHESIS+CELLS+CORNERS+FLOORPLAN flow/floorplan.py flow/pdn.tcl flow/pdn_vias.tcl flow/scan_swap.tcl \
+		$(filter-out $(SYNTH_DIR)/cells.txt,$(FLOORPLAN_CELLS)) --value "$(FLOW_SDC_EDIT)"
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@$(STAMP) $@ $< $(CONFIG):PLACEMENT flow/scan_stitch.tcl flow/port_buffers.tcl
@@ -69,8 +74,8 @@ endif
 
 $(STAMPS)/handoff: $(HANDOFF_AFTER) FORCE
 	@$(STAMP) $@ $< Makefile:HANDOFF flow/handoff.tcl flow/handoff_extract.tcl flow/handoff_sdc.tcl flow/handoff_sdc.py \
-		flow/timing_libs.tcl flow/handoff_report.py flow/clock_report.tcl tools/view_timing.tcl $(CONSTRAINTS)/dce_func.sdc \
-		$(CONSTRAINTS)/dce_shift.sdc
+		flow/timing_libs.tcl flow/handoff_report.py flow/clock_report.tcl tools/view_timing.tcl $(CONSTRAINTS)/$(SDC_PREFIX)func.sdc \
+		$(CONSTRAINTS)/$(SDC_PREFIX)shift.sdc
 
 FORCE:
 
@@ -86,10 +91,14 @@ $(SYNTH_DIR)/dce.v: $(STAMPS)/synth
 	grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
 
 # FLOORPLAN
+# The outline is sized from the cell report of synthesis. A build that keeps another run's floorplan names that
+# run's report here.
+FLOORPLAN_CELLS := $(SYNTH_DIR)/cells.txt
+
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan | $(SYNTH_DIR)/dce.v
-	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/dce.v --cells $(SYNTH_DIR)/cells.txt \
+	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/dce.v --cells $(FLOORPLAN_CELLS) \
 		--macro-lef $(MACRO_LEF) $(foreach lef,$(CELL_LEFS),--cell-lef $(lef)) --output $(FLOORPLAN_DIR)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/dce.v $(RESULTS)/1_2_yosys.v
@@ -194,8 +203,8 @@ $(HANDOFF)/dce.lef $(HANDOFF)/dce.v: $(HANDOFF)/dce_slow.lib ;
 $(HANDOFF_SDCS): $(HANDOFF)/dce_%.sdc: $(HANDOFF)/dce.spef
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_sdc_$* \
 		OPENROAD_EXE=$(PLACE_ROUTE_EXE) CORNERS=$(lastword $(subst _, ,$*)) HANDOFF_MODE=$(firstword $(subst _, ,$*)) \
-		HANDOFF_MODE_SDC=$(CONSTRAINTS)/dce_$(firstword $(subst _, ,$*)).sdc > /dev/null
-	python3 $(CURDIR)/flow/handoff_sdc.py --constraints $(CONSTRAINTS)/dce_$(firstword $(subst _, ,$*)).sdc \
+		HANDOFF_MODE_SDC=$(CONSTRAINTS)/$(SDC_PREFIX)$(firstword $(subst _, ,$*)).sdc > /dev/null
+	python3 $(CURDIR)/flow/handoff_sdc.py --constraints $(CONSTRAINTS)/$(SDC_PREFIX)$(firstword $(subst _, ,$*)).sdc \
 		--effective $(HANDOFF_WORK)/effective_$*.sdc --arrivals $(HANDOFF_WORK)/arrivals_$*.txt \
 		--reached $(HANDOFF_WORK)/reached_$*.txt --netlist $(RESULTS)/6_final.v \
 		--corner $(lastword $(subst _, ,$*)) --run $(HANDOFF_LABEL) --output $@
@@ -278,12 +287,12 @@ signoff-eco2:
 # nothing, an illegal macro or cell, or an open supply, in either mode.
 PLACE_CHECKS := constraints macros placement supply_VDD supply_VSS
 
-place-ci: $(RESULTS)/3_place.odb $(CONSTRAINTS)/dce_shift.sdc flow/check_place.tcl
+place-ci: $(RESULTS)/3_place.odb $(CONSTRAINTS)/$(SDC_PREFIX)shift.sdc flow/check_place.tcl
 	for mode in func shift; do \
 		log=$(LOGS)/3_check_$$mode.log; \
 		rm -f $$log; \
 		timeout 1800 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_$$mode \
-			CHECK_DB=3_place.odb CHECK_MODE=$$mode SDC_FILE=$(CONSTRAINTS)/dce_$$mode.sdc > /dev/null || { echo "place-ci: $$mode check stopped, see $$log"; exit 1; }; \
+			CHECK_DB=3_place.odb CHECK_MODE=$$mode SDC_FILE=$(CONSTRAINTS)/$(SDC_PREFIX)$$mode.sdc > /dev/null || { echo "place-ci: $$mode check stopped, see $$log"; exit 1; }; \
 		sed -n "/^CONSTRAINTS BEGIN $$mode/,/^CONSTRAINTS END $$mode/p" $$log > $$log.sdc; \
 		grep -q "^CONSTRAINTS END $$mode" $$log.sdc || { echo "place-ci: $$mode constraints not read"; exit 1; }; \
 		if grep -iE "warning|error" $$log.sdc; then echo "place-ci: $$mode constraints warn"; exit 1; fi; \
@@ -340,6 +349,7 @@ clean-flow:
 -include checks.mk
 include eco.mk
 include eco2.mk
+include 1g2.mk
 
 # PROTOCOL MODELS
 # Outside CI: the Murphi models of the receive protocol and the combine pipeline.

@@ -8,7 +8,7 @@ equivalence_check=${EQUIVALENCE_CHECK:?set by checks.mk}
 flow=$root/build/ci-flow
 results=$flow/results/asap7/dce/base
 logs=$root/build/ci-logs
-steps=(function eco eco2 model formal place def equivalence early floorplan xcheck scan_shift)
+steps=(function eco eco2 grade model formal place def equivalence early floorplan xcheck scan_shift grade_place grade_early)
 
 mkdir -p "$logs"
 rm -f "$logs"/*.status "$logs"/*.log
@@ -34,6 +34,8 @@ step eco - 1800 bash -c '"$1" --no-print-directory eco-sources && signoff_run si
     --out build/ci-eco-signoff' - "$make_command" &
 step eco2 - 1800 bash -c '"$1" --no-print-directory eco2-sources && signoff_run signoff/dce_eco2.toml --only lock,design,bench \
     --out build/ci-eco2-signoff' - "$make_command" &
+step grade - 1800 bash -c '"$1" --no-print-directory 1g2-sources && signoff_run signoff/dce_1g2.toml --only lock,design,bench \
+    --out build/ci-1g2-signoff' - "$make_command" &
 step model - 300 python3 model/test_model.py &
 step formal - 2400 env DCE_FORMAL_BUILD="$root/build/ci-formal" tests/formal/run.sh &
 
@@ -49,6 +51,13 @@ step formal - 2400 env DCE_FORMAL_BUILD="$root/build/ci-formal" tests/formal/run
     step scan_shift place 2400 tools/scan_shift.sh "$results/3_place.odb" "$results/scan_chains.txt" \
         "$root/build/ci-scan" &
     wait
+) &
+
+# The grade's flow through placement, with its constraints read before routing.
+(
+    step grade_place - 3600 "$make_command" --no-print-directory 1g2-place-ci G12_BUILD="$root/build/ci-flow-1g2"
+    step grade_early grade_place 1800 bash -c 'signoff_run "$@"' - signoff/dce_1g2.toml --early \
+        "$root/build/ci-flow-1g2/results/asap7/dce/base/3_place.def" --out build/ci-1g2-early
 ) &
 
 wait
