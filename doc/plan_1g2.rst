@@ -26,8 +26,10 @@ endpoints fail, the worst by 40.3 ps, with -1,654 ps in all. The failures fall i
   about 260 enables through a buffer tree of 180 ps, and both carry hold buffers of 26 to 38 ps at the port, because
   the input's minimum delay counts from the registers' mean clock arrival and the later half of the registers needs
   padding.
-- Clock skew (35 paths, worst -25.8 ps). In the dispatch block scale stage the capture registers are clocked 45 to
-  51 ps before the skid heads that launch into them. The tree's insertion delay spans 207 to 325 ps.
+- Clock skew (35 paths, worst -25.8 ps), as first read. In the dispatch block scale stage the capture registers
+  seemed clocked 45 to 51 ps before the skid heads that launch into them. Those are derated arrivals without the
+  reconvergence credit, and the clock pins are about 23 ps apart (DR-45), so these paths are logic depth (25
+  levels) first. The tree's insertion delay spans 207 to 325 ps.
 - Logic depth (88 paths, worst -28.1 ps). The sum stage of the FP32 adders (67 endpoints at -9 ps) and the gate
   product (21 levels) are already 77% SLVT by delay.
 - SRAM access (60 paths, worst -8.3 ps). Bank reads into the align stage spend 240 ps in the SRAM. The bank writes

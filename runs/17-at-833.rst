@@ -85,7 +85,7 @@ By stage
      - +55.2
      - 0
 
-The configuration, core control and crossing endpoints keep more than 160 ps. The stage check on the same timing gave
+In the functional mode the configuration, core control and crossing endpoints keep more than 160 ps. The stage check on the same timing gave
 the slowest dispatch stage 873 ps and the slowest combine stage 865 ps, with every stage within 20% of the slowest.
 The clock tree's insertion delay spans 207.4 to 324.6 ps.
 
@@ -95,7 +95,8 @@ By cause
 Each failing path is put to the part that takes the most of the period beyond a share that would meet it: a port
 budget where it starts or ends at a port, the SRAM where it starts at one, skew where the capture clock comes more
 than 40 ps before the launch clock, a buffer tree where buffers take a quarter of the cell delay, and otherwise the
-cells, by the Vt that carries most of their delay. The figures are means over the paths of each cause.
+cells, by the Vt that carries most of their delay. Skew is taken from the derated clock arrivals with the
+reconvergence credit given back. The figures are means over the paths of each cause.
 
 .. list-table::
    :header-rows: 1
@@ -112,18 +113,18 @@ cells, by the Vt that carries most of their delay. The figures are means over th
      - hold buffers (ps)
      - SRAM (ps)
      - skew (ps)
-   * - clock skew
-     - 35
-     - -25.8
-     - -557.9
-     - 24.5
-     - 81
-     - 671
-     - 12
-     - 5
+   * - cell delay, mostly SLVT
+     - 123
+     - -28.1
+     - -939.6
+     - 26.1
+     - 158
+     - 640
+     - 9
+     - 11
      - 0
      - 0
-     - -45.5
+     - +26.4
    * - port budget
      - 22
      - -40.3
@@ -136,18 +137,6 @@ cells, by the Vt that carries most of their delay. The figures are means over th
      - 38
      - 0
      - -44.2
-   * - cell delay, mostly SLVT
-     - 88
-     - -28.1
-     - -381.7
-     - 26.8
-     - 189
-     - 627
-     - 8
-     - 13
-     - 0
-     - 0
-     - +28.9
    * - SRAM access
      - 60
      - -8.3
@@ -159,7 +148,7 @@ cells, by the Vt that carries most of their delay. The figures are means over th
      - 24
      - 0.4
      - 240
-     - +2.4
+     - +14.1
    * - buffer tree
      - 1
      - -3.5
@@ -171,7 +160,7 @@ cells, by the Vt that carries most of their delay. The figures are means over th
      - 199
      - 0
      - 0
-     - +10.1
+     - +21.8
    * - cell delay, mostly LVT
      - 1
      - -2.9
@@ -183,7 +172,7 @@ cells, by the Vt that carries most of their delay. The figures are means over th
      - 39
      - 0
      - 0
-     - -34.0
+     - -22.3
 
 The worst path of each cause:
 
@@ -191,12 +180,24 @@ The worst path of each cause:
   buffer after the input buffer.
 - cells, -28.1 ps: ``u_combine.g_return_buffer[8].u_return_buffer.read_pointer[0]`` to
   ``u_combine.g_product[7].u_product.held_significand[15]``, 21 levels.
-- skew, -25.8 ps: ``u_dispatch.gen_slice[29].u_data_skid.head[8]`` to
-  ``u_dispatch.gen_stage_group[3].group_largest[3]``, 25 levels, capture clock 50.9 ps before launch.
 - SRAM, -8.3 ps: ``u_combine.u_acc_bank_4.u_ram`` to ``u_combine.g_lane[7].u_lane.u_add.align_shift[13]``.
+
+The first reading of this table gave 35 paths of the block scale stage to skew, because it took the derated arrivals
+without the reconvergence credit (45 to 51 ps). On the worst of them (``u_dispatch.gen_slice[29].u_data_skid.head[8]``
+to ``u_dispatch.gen_stage_group[3].group_largest[3]``) the credit gives back 11.7 ps, and without the 5% derates the
+two clock pins are about 23 ps apart. The rest is OCV on the part of the tree that the two registers do not share.
+These paths are logic depth (25 levels) first.
 
 The readout's 19 port paths start at ``cmb_ready``, which reaches about 260 register enables through five buffer
 levels (183 ps) behind 26 ps of hold buffer at the port. Wire delay is small everywhere, under 40 ps a path. Run 17
-has 15.5% of its cells in SLVT (the routed check of release 1.3), so the logic-depth paths, which already take 77% of
+has 15.5% of its cells in SLVT (the routed check of release 1.3), so the logic-depth paths, which already take 80% of
 their cell delay in SLVT, have little left to gain from Vt alone. The fixes and their estimates are in "Plan of the
 1.2 GHz grade".
+
+Not timed here
+--------------
+
+The script times the functional mode and leaves out the scan inputs of the registers. In the shift mode the scan
+ports are timed against both clocks, with their budget counted from the registers' mean clock arrival. Run 16's
+sign-off gave +99.3 ps on ``scan_in[15]`` to ``u_apb_regs.expert_map[30]`` at SS at 909 ps, which leaves about
++23 ps at 833 ps. Sign-off's slack check of each grade run times both modes.

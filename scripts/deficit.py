@@ -79,6 +79,9 @@ def parse_path(block):
             continue
         if "clock uncertainty" in line:
             continue
+        if "clock reconvergence pessimism" in line:
+            path["credit"] = float(line.split()[0])
+            continue
         if "library setup time" in line:
             path["setup"] = -float(line.split()[0])
             continue
@@ -131,8 +134,9 @@ def parse_path(block):
 
 def cause_of(path, period):
     """The part of the path that takes the most of the period beyond a share that would meet it."""
-    skew = (path["capture"] - period - path["launch"]) if path["capture"] is not None and path["launch"] is not None \
-        else 0.0
+    # Skew is the derated capture arrival less the launch arrival, with the reconvergence credit given back.
+    skew = (path["capture"] - period - path["launch"] + path.get("credit", 0.0)) \
+        if path["capture"] is not None and path["launch"] is not None else 0.0
     if path["start_kind"].startswith("input port") or path["end"].startswith(("dsp_", "cmb_", "exp_", "rcv_", "tok_")) \
             and "/" not in path["end"]:
         return "port budget", skew
