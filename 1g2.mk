@@ -56,10 +56,11 @@ $(G12)/design.json: $(ECO2)/design.json 1g2.mk
 1g2-handoff: 1g2
 	$(MAKE) --no-print-directory handoff $(G12_OVERRIDES)
 
-# The views check also holds the grade's abstract to release 1.3's, so run 17's hand-off is made first.
+# The grade keeps release 1.3's latencies exactly, and the views check holds its abstract to release 1.3's, so run
+# 17's hand-off is made first.
 1g2-checks: 1g2 eco2-handoff
 	RESULTS="$(G12_RESULTS)" FLOORPLAN_DIR="$(G12_BUILD)/floorplan" HANDOFF="$(G12_HANDOFF)" \
-		CHECKS_REFERENCE_LEF="$(ECO2_HANDOFF)/dce.lef" \
+		CHECKS_REFERENCE_LEF="$(ECO2_HANDOFF)/dce.lef" CHECKS_LATENCIES="--combine-cycles 6 --dispatch-cycles 3" \
 		SIGNOFF_DIR="$(G12_SIGNOFF_DIR)" RTL_DIR="$(ECO2_SOURCES)/rtl" CHECKS_LOGS="$(G12_CHECKS_LOGS)" \
 		CHECKS_SDC="$(CONSTRAINTS)/dce_1g2_func.sdc" CHECKS_SETTINGS=flow/config_1g2.mk \
 		CHECKS_WORK="$(CURDIR)/build/checks-1g2" scripts/checks.sh
@@ -68,8 +69,17 @@ $(G12)/design.json: $(ECO2)/design.json 1g2.mk
 	$(MAKE) --no-print-directory pictures $(G12_OVERRIDES) PICTURES=$(G12)/pictures PICTURE_RUN="run $(G12_RUN)"
 
 # SIGN-OFF
-# The grade's sign-off compares its pins and outline with run 17's final DEF, which make eco2 builds.
-signoff-1g2: 1g2 eco2
+# The grade's sign-off compares its pins, outline and straps with run 17's final DEF, which make eco2 builds. The
+# checks and the hand-off follow it, since the views check and the hand-off's drop report read its results. Any
+# failure fails the target.
+G12_FAILED := $(G12_BUILD)/signoff.failed
+
+signoff-1g2: 1g2 eco2 eco2-handoff
+	rm -f $(G12_FAILED)
 	mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/dce_1g2.toml -j $(G12_SIGNOFF_CORES) $(G12_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/dce_1g2.log 2>&1; \
-		status=$$?; tail -3 $(SIGNOFF_LOGS)/dce_1g2.log; exit $$status
+	signoff run signoff/dce_1g2.toml -j $(G12_SIGNOFF_CORES) $(G12_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/dce_1g2.log 2>&1 \
+		|| touch $(G12_FAILED)
+	tail -3 $(SIGNOFF_LOGS)/dce_1g2.log
+	$(MAKE) --no-print-directory 1g2-checks || touch $(G12_FAILED)
+	$(MAKE) --no-print-directory 1g2-handoff || touch $(G12_FAILED)
+	test ! -f $(G12_FAILED)

@@ -58,11 +58,20 @@ def judge(name, value, limit, detail=""):
         misses.append(name)
 
 
+def judge_exact(name, value, wanted):
+    passed = value == wanted
+    print(f"{name:34s} {value:6g}  exactly {wanted:g}  {'pass' if passed else 'MISS'}")
+    if not passed:
+        misses.append(name)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default=str(root / "rtl"), help="folder of the RTL files that design.json names")
     parser.add_argument("--period", type=float, default=909.0, help="core clock period in ps")
     parser.add_argument("--work", default=str(root / "build" / "checks-latency"))
+    parser.add_argument("--combine-cycles", type=float, help="combine latency that a replacement part must keep")
+    parser.add_argument("--dispatch-cycles", type=float, help="dispatch latency that a replacement part must keep")
     arguments = parser.parse_args()
     if not arguments.period > 0.0:
         fail(f"core clock period of {arguments.period:g} ps is not positive")
@@ -91,6 +100,8 @@ def main():
             print(line)
     judge("combine latency (cycles)", figures["combine_latency_cycles"], COMBINE_LATENCY_LIMIT)
     judge("combine latency spread (cycles)", figures["combine_latency_spread_cycles"], 0)
+    if arguments.combine_cycles is not None:
+        judge_exact("combine latency of the part replaced", figures["combine_latency_cycles"], arguments.combine_cycles)
 
     # DISPATCH
     bench_files = [root / path for path in design["bench"]["files"]]
@@ -101,6 +112,8 @@ def main():
     if not lines or lines[-1].strip() != "BENCH PASS" or "dispatch_latency_cycles" not in figures:
         fail(f"workload run did not pass or printed no latency, see {log}")
     judge("dispatch latency (cycles)", figures["dispatch_latency_cycles"], DISPATCH_LATENCY_LIMIT)
+    if arguments.dispatch_cycles is not None:
+        judge_exact("dispatch latency of the part replaced", figures["dispatch_latency_cycles"], arguments.dispatch_cycles)
 
     if misses:
         print(f"check_latency: {len(misses)} missed: {', '.join(misses)}")

@@ -35,7 +35,7 @@ step stages - 2400 python3 scripts/check_stages.py --def "$results/6_final.def" 
     --sdc "$sdc" --work "${work}stages" &
 step scan_shift - 2400 tools/scan_shift.sh "$results/6_final.odb" "$results/scan_chains.txt" "${work}scan" &
 step latency - 1800 python3 scripts/check_latency.py --rtl "${RTL_DIR:-$root/rtl}" --period "$period" \
-    --work "${work}latency" &
+    ${CHECKS_LATENCIES:-} --work "${work}latency" &
 step routed - 900 python3 scripts/check_routed.py --def "$results/6_final.def" --settings "$settings" \
     --settings "$floorplan_dir/floorplan.mk" &
 step floorplan - 900 env FLOORPLAN_DIR="$floorplan_dir" DESIGN_CONFIG="$settings" tools/check_floorplan.sh "$results" \
