@@ -8,7 +8,9 @@ DR-20 to DR-23 from following the same short reset pulse through every unit for 
 DR-30 came from one review of the ECO's patch and layout against the interface, with each pulse worked through cycle
 by cycle in a simulation of the synchronizer. DR-31 to DR-36 came from one review of release 1.3's patch, which
 worked a write and a read at every ``pclk`` edge offset through it for pulses across 0, 1 and 6 edges, in a
-simulation of the synchronizer and register file and of the whole block. Each row is a fault shown with a concrete
+simulation of the synchronizer and register file and of the whole block. DR-37 to DR-45 came from one review of
+the 1.2 GHz grade (level ``dce_1g2``) against the interface and the grade's locked limits, which the notes after
+the table describe. Each row is a fault shown with a concrete
 case. The fixes are specified in "Interface of the dispatch and combine engine" and in the
 plan. A test is named only where its check exists in the testbench, a model or a script today, or for DR-19 to DR-22
 in the ECO's patch of the testbench. The measured figures come from ``python3 scripts/check_latency.py`` at commit
@@ -394,3 +396,149 @@ cafa6e9.
        every edge offset.
      - bench run ``apb_reset`` with the ECO's patches
      - fixed
+   * - DR-37
+     - The grade builds a clock tree of its own, and its plan has the chip balance its clock to the new latency,
+       although the grade is to replace release 1.3 with no change at the top. The chip balances its registers
+       against the block's mean register arrival, from which every port budget counts. Run 18's tree reaches the
+       registers 9.5 ps later at SS and 5.9 ps later at FF than run 15's (registers' mean arrival 290.2 against
+       280.7 ps and 175.1 against 169.2 ps in the flow's ``cts_sram_clocks.rpt``). With the chip's tree as it is,
+       every output then arrives 9.5 ps late out of its 360 to 380 ps outside budget, and every input may change
+       5.9 ps before the grade's mean arrival at FF, where the minimum input delay of 0 allows nothing. Nothing in
+       ``signoff/dce_1g2.toml`` holds the arrival.
+     - high
+     - The grade keeps a tree of its own. It replaces release 1.3 in function, abstract and supply straps, and its
+       clock latency, power and Liberty are the figures that may differ. The grade's section of the integration
+       notes gives its clock arrivals beside run 17's, and the chip balances its tree to the grade's views, from
+       which the port budgets count. No goal holds the arrival.
+     - the views check of the grade's hand-off (``make 1g2-checks``)
+     - specified
+   * - DR-38
+     - The grade draws more current through the same straps, and its sign-off holds the block only to the whole 3%
+       drop that the chip shares with it. Run 17 drew 91.8 mW at TT, of which 1.44 mW was leakage and 30 mW the added
+       SRAM figure, for a block drop of 1.15% on ``VDD`` (8.0 mV) and 1.05% on ``VSS``, and the integration notes
+       leave the chip grid 1.85% and 1.95%. Scaling the rest by 909/833 and adding 3.3 mW a macro gives 100.3 mW for
+       the same netlist and a block drop of about 1.25% (8.7 mV) on ``VDD`` and 1.14% on ``VSS``. A chip grid at its
+       given 13.0 and 13.7 mV then makes 21.7 mV on each rail, 3.1% of 0.7 V, before its own drop rises with the
+       four copies' current. The plan's 98.6 mW leaves the leakage out.
+     - medium
+     - The grade's integration section gives the chip its power and drop per rail, and the quadrant's drop must be
+       checked again with four copies of the grade. No goal below the locked 3% is set, because the share between
+       block and chip grid is the chip's to decide. The plan's estimate for the same netlist is about 100 mW with the
+       leakage, which the grade's run record compares.
+     - sign-off ``power`` and ``ir`` on ``signoff/dce_1g2.toml``, whose figures the grade's integration section
+       gives; the quadrant's drop analysis with four copies is the chip's
+     - specified
+   * - DR-39
+     - The plan holds the grade to latencies of 3 and 6 cycles, but nothing checks them. The locked goal on
+       ``bench_dispatch_latency_cycles`` is at most 9, and ``scripts/check_latency.py`` judges at most 9 and 12. The
+       plan allows an RTL patch that a placed report asks for, and names the port paths of ``tok_route`` and
+       ``cmb_ready`` first. A patch that adds a register stage behind token-in gives a dispatch latency of 4 and
+       passes every check of the grade, while the link adapter sees each dispatch-out beat one cycle later than
+       from release 1.3.
+     - medium
+     - Goals in ``signoff/dce_1g2.toml`` hold ``bench_min_dispatch_latency_cycles`` to at least 3 and
+       ``bench_max_dispatch_latency_cycles`` to at most 3, and ``make 1g2-checks`` holds the combine latency to
+       6 cycles and the dispatch latency to 3 exactly.
+     - sign-off ``goals`` on ``bench_min_dispatch_latency_cycles`` and ``bench_max_dispatch_latency_cycles`` (3 and
+       3), and ``scripts/check_latency.py --combine-cycles 6 --dispatch-cycles 3`` in ``make 1g2-checks``, which
+       fails on a dispatch latency of 4
+     - fixed
+   * - DR-40
+     - The frozen list of the grade keeps ports, pins, pin order and outline, and its reason says that the abstract
+       must match run 17's. Sign-off's ``pins`` item skips the supply terminals, so the 24 M9 straps, which are the
+       block's supply pins and which the chip grid must meet, are compared nowhere. Run 18's straps equal run 17's
+       (the M9 shapes of both final DEFs are the same) only because the floorplan is rebuilt from run 15's cell
+       report with the same grid script. A later attempt that changes those inputs or ``flow/pdn.tcl`` would move
+       them and still pass.
+     - medium
+     - ``layers = ["M9"]`` in the grade's ``[frozen]`` table. M9 carries only the straps, so the check compares the
+       supply pins and the vias below them. ``signoff validate`` accepts the key.
+     - sign-off ``frozen``, which holds the M9 layer of the grade to run 17's, and the views check, which holds
+       the grade's LEF, supply pins included, equal to run 17's
+     - fixed
+   * - DR-41
+     - Both constraint sets time every scan port against ``clk`` and ``pclk``, because "the tester budget lies well
+       inside the core period". The input delay counts from the reference register's clock arrival (302.9 ps at
+       SS), which ``-ignore_clock_latency`` does not take off, so ``scan_in[15]`` to the first flop of the ``pclk``
+       chain has about 206 ps inside at 909 ps and 130 ps at 833 ps. Run 16's sign-off gives +99.3 ps on
+       ``scan_in[15]`` to ``u_apb_regs.expert_map[30]`` at SS, the worst path of the shift mode, which leaves about
+       +23 ps at 833 ps. Run 18's flow gives +14.1 ps on the same kind of path behind 59 ps of hold buffers. The
+       deficit record missed it, because ``scripts/deficit_paths.tcl`` skips every scan input pin and only the
+       functional mode was timed, so its statement that the crossing endpoints keep more than 160 ps does not
+       hold.
+     - medium
+     - Both clocks are kept for every scan port, which times more than a tester needs, and the grade's sign-off
+       holds the shift mode at 833 ps. The deficit record now says that it timed neither the scan inputs nor the
+       shift mode, and gives run 16's margin scaled to 833 ps.
+     - sign-off ``slack`` items ``setup/shift/SS`` and ``setup/func/SS`` of each grade run
+     - specified
+   * - DR-42
+     - The grade was not held to the whole of CI and ``make signoff``. ``scripts/ci.sh`` added the
+       grade's lock, design and bench checks, but ``--early`` and the flow through placement ran for dce
+       alone, so the grade's constraints are never read before routing. ``place-ci`` reads
+       ``constraints/dce_$mode.sdc`` by name and cannot take the grade's, and ``make signoff`` leaves out
+       ``signoff-1g2``, ``1g2-checks`` and ``1g2-handoff``.
+     - medium
+     - ``place-ci`` takes ``SDC_PREFIX``, and CI runs the grade's flow through placement and ``--early`` on its
+       placed DEF. ``make signoff-1g2`` runs the grade's sign-off, ``1g2-checks`` and ``1g2-handoff``, and fails if
+       any fails. ``make signoff`` keeps the three released levels side by side, which fill the machine's memory,
+       and a release of the grade runs both targets one after the other.
+     - CI steps ``grade``, ``grade_place`` and ``grade_early``
+     - fixed
+   * - DR-43
+     - ``flow/config_1g2.mk`` is a copy of ``flow/config.mk``, so the grade's settings give ``SDC_FILE`` as
+       ``constraints/dce_func.sdc`` (909 ps). Each flow step of ``1g2.mk`` overrides it on the command line, and
+       run 18 did read the grade's constraints (its final report times ``clk`` and the bounds at 833 ps). A step
+       run with these settings and without the override would time the grade at 909 ps and pass.
+     - low
+     - ``flow/config_1g2.mk`` names ``constraints/dce_1g2_func.sdc``. The layout rebuilt with it was the same DEF
+       byte for byte as run 18's.
+     - none needed
+     - fixed
+   * - DR-44
+     - The documents still give 909 ps figures as the block's. The interface lists ``clk`` at 909 ps and says that an
+       event transfer takes about 40 ``clk`` cycles (about 44 at 833 ps, still far below the 255 events that the core
+       counts). The integration notes bound the resets at 909 ps and give run 15's clock arrivals, power and drop,
+       and the plan bounds every crossing at 909 ps. The grade's plan promises a section for the clock latency
+       only.
+     - low
+     - The integration notes get a section for the grade with its period, reset and crossing bounds, clock
+       arrivals, power and drop per rail. The interface names both periods and gives the transfer time in ns.
+     - none needed
+     - fixed
+   * - DR-45
+     - The deficit record puts 35 paths down to clock skew and says that the block scale registers are clocked 45 to
+       51 ps before the skid heads. Those are derated arrivals without the reconvergence credit. On the worst path
+       (``u_dispatch.gen_slice[29].u_data_skid.head[8]`` to ``u_dispatch.gen_stage_group[3].group_largest[3]``,
+       50.9 ps) 11.7 ps comes back as that credit, and without the 5% derates the two clock pins are about 23 ps
+       apart. The other 16 ps is OCV on about 370 ps of tree that the two registers do not share, since the tree
+       splits after its second buffer. Balancing the leaves alone recovers at most 23 ps there.
+     - low
+     - ``scripts/deficit.py`` gives the reconvergence credit back in its skew, and the record and the plan now put
+       these paths to logic depth. No branch of the tree was changed for them, since run 18 met the stage with
+       +29.0 ps.
+     - the deficit table of run 17 in its record, made again
+     - fixed
+
+For the review of the 1.2 GHz grade we read its plan, the deficit record of run 17, both pairs of constraints, the
+grade's sign-off configuration beside those of dce and ``dce_eco2``, ``1g2.mk``, ``flow/config_1g2.mk``,
+``tools/synth_1g2.tcl`` and ``scripts/apply_fault.sh``. We ran ``signoff validate`` on the grade's configuration and
+limits and ``signoff lock``, which passed, applied each of the grade's eleven fault patches to a scratch copy of
+``build/eco2/src`` with ``scripts/apply_fault.sh`` (all apply), and read the sign-off reports of runs 15 and 16,
+the flow reports of runs 17 and 18 and the deficit files under ``build/``.
+
+We found these sound:
+
+- every exception of the grade's constraints against its limits, none of which is kinder than the limits (the
+  crossing and reset bounds at 833 ps, the uncertainties, derates and case analysis, and the port, APB and scan
+  budgets)
+- the grade's crossings, allowed items, modes and inserted ports, which equal those of dce, and its faults, which
+  are those of dce and both ECOs
+- the crossing and reset reasons that count cycles or edges, because the held data wait for handshakes in ``pclk``
+  cycles and the reset tables count edges of each clock, and DR-29's glitch path, which stays timed
+- hold at FF, where run 18's flow keeps +13.5 ps with 3% more hold buffers and less SLVT than run 17
+
+Run 18's flow report also shows the slot buffers' clocks 69 to 71 ps ahead of the registers instead of the 40 ps
+that the plan keeps, which costs setup on the slot buffer writes. We ran no bench, synthesis, layout, sign-off or
+project check, so every figure of run 18 above is the flow's, and the estimates of DR-38 rest on run 17's power
+and the typical-only SRAM model.

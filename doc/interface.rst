@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 909 ps
+     - core clock, 909 ps (833 ps in the 1.2 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -464,8 +464,8 @@ still refuses map writes until the engine has stopped.
 
 Events (discarded writes, sequence errors) are counted in ``clk`` and passed to ``pclk`` by a request and acknowledge
 handshake, which adds the counts and sets the sticky status bits. Two events in consecutive cycles are both counted.
-The core counts up to 255 events of each kind between two transfers, and a transfer takes about 40 ``clk`` cycles, so
-an event in every cycle is still counted in full. A new event sets its ``IRQ_STATUS`` bit even when the same write
+The core counts up to 255 events of each kind between two transfers, and a transfer takes about 36 ns (about 40
+``clk`` cycles at 909 ps, 44 at 833 ps), so an event in every cycle is still counted in full. A new event sets its ``IRQ_STATUS`` bit even when the same write
 clears it. ``IRQ_STATUS[2]`` is set in every ``pclk`` cycle in which the core reset is seen in ``pclk``, so a core
 reset that ends after ``presetn`` at power-on also sets it.
 
