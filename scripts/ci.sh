@@ -8,7 +8,7 @@ equivalence_check=${EQUIVALENCE_CHECK:?set by checks.mk}
 flow=$root/build/ci-flow
 results=$flow/results/asap7/dce/base
 logs=$root/build/ci-logs
-steps=(function eco eco2 grade model formal place def equivalence early floorplan xcheck scan_shift grade_place grade_early)
+steps=(sources function eco eco2 grade model formal place def equivalence early floorplan xcheck scan_shift grade_place grade_early)
 
 mkdir -p "$logs"
 rm -f "$logs"/*.status "$logs"/*.log
@@ -25,6 +25,10 @@ signoff_run() {
 }
 export -f signoff_run
 
+# PATCHED SOURCES
+# The release 1.3 copy serves the ECO's checks and the grade's, so it is made once before they start side by side.
+step sources - 600 "$make_command" --no-print-directory eco2-sources 1g2-sources
+
 # FUNCTION AND MODEL
 step function - 5400 bash -c 'signoff_run "$@"' - signoff/dce.toml --only lock,design,bench,mutants,coverage \
     --out build/ci-signoff &
@@ -32,9 +36,9 @@ step function - 5400 bash -c 'signoff_run "$@"' - signoff/dce.toml --only lock,d
 # The ECOs' configurations read the patched copies that make builds.
 step eco - 1800 bash -c '"$1" --no-print-directory eco-sources && signoff_run signoff/dce_eco.toml --only lock,design,bench \
     --out build/ci-eco-signoff' - "$make_command" &
-step eco2 - 1800 bash -c '"$1" --no-print-directory eco2-sources && signoff_run signoff/dce_eco2.toml --only lock,design,bench \
+step eco2 sources 1800 bash -c '"$1" --no-print-directory eco2-sources && signoff_run signoff/dce_eco2.toml --only lock,design,bench \
     --out build/ci-eco2-signoff' - "$make_command" &
-step grade - 1800 bash -c '"$1" --no-print-directory 1g2-sources && signoff_run signoff/dce_1g2.toml --only lock,design,bench \
+step grade sources 1800 bash -c '"$1" --no-print-directory 1g2-sources && signoff_run signoff/dce_1g2.toml --only lock,design,bench \
     --out build/ci-1g2-signoff' - "$make_command" &
 step model - 300 python3 model/test_model.py &
 step formal - 2400 env DCE_FORMAL_BUILD="$root/build/ci-formal" tests/formal/run.sh &
@@ -55,7 +59,7 @@ step formal - 2400 env DCE_FORMAL_BUILD="$root/build/ci-formal" tests/formal/run
 
 # The grade's flow through placement, with its constraints read before routing.
 (
-    step grade_place - 3600 "$make_command" --no-print-directory 1g2-place-ci G12_BUILD="$root/build/ci-flow-1g2"
+    step grade_place sources 3600 "$make_command" --no-print-directory 1g2-place-ci G12_BUILD="$root/build/ci-flow-1g2"
     step grade_early grade_place 1800 bash -c 'signoff_run "$@"' - signoff/dce_1g2.toml --early \
         "$root/build/ci-flow-1g2/results/asap7/dce/base/3_place.def" --out build/ci-1g2-early
 ) &
