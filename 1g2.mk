@@ -1,8 +1,12 @@
 # 1.2 GHZ GRADE
-# The grade is a new implementation of release 1.3's RTL (rtl/ with both releases' patches, the sources that
-# make eco2 builds in build/eco2/src) at a core period of 833 ps, in a build folder of its own. It keeps run 15's
-# floorplan: the outline, pins, pin order, macro places and supply grid come from run 15's synthesis report, so
-# that the grade is a drop-in replacement for runs 15 to 17. The released levels' targets are not touched.
+# The grade is a new layout of release 1.3's RTL (rtl/ with both releases' patches, the sources that make eco2
+# builds in build/eco2/src) at a core period of 833 ps, in a build folder of its own. It keeps run 15's floorplan:
+# the outline, pins, pin order, macro places and supply grid come from run 15's synthesis report, so that the grade
+# is a drop-in replacement for runs 15 to 17. The released levels' targets are not touched.
+#
+# Synthesis runs as for release 1.3, against the 909 ps constraints. At 833 ps it built adders whose subtract control
+# reaches 57 to 78 cells, over the fanout target of 32 (run 18), and its register copies broke sign-off's
+# comparison with the RTL (run 19). The layout closes 833 ps from the 909 ps netlist.
 G12 := $(CURDIR)/build/1g2
 G12_BUILD ?= $(CURDIR)/build/flow-1g2
 G12_RESULTS := $(G12_BUILD)/results/asap7/dce/base
@@ -15,10 +19,9 @@ G12_SIGNOFF_ARGS ?=
 G12_SIGNOFF_CORES ?= 8
 
 # The released flow's rules run again with the grade's folders, constraints, settings and synthesis script.
-G12_OVERRIDES = BUILD=$(G12_BUILD) SDC=$(CONSTRAINTS)/dce_1g2_func.sdc SDC_PREFIX=dce_1g2_ CONFIG=flow/config_1g2.mk \
-	RTL_FILES="$(ECO2_RTL_FILES)" SYNTHESIZE="$(SYNTHESIS_EXE) $(CURDIR)/tools/synth_1g2.tcl" \
-	SYNTH_INPUTS=tools/synth_1g2.tcl FLOORPLAN_CELLS=$(SYNTH_DIR)/cells.txt HANDOFF=$(G12_HANDOFF) \
-	RUN=$(G12_RUN) SIGNOFF_DIR=$(G12_SIGNOFF_DIR) CHECKS_LOGS=$(G12_CHECKS_LOGS)
+G12_OVERRIDES = BUILD=$(G12_BUILD) SDC=$(CONSTRAINTS)/dce_1g2_func.sdc SYNTH_SDC=$(CONSTRAINTS)/dce_func.sdc \
+	SDC_PREFIX=dce_1g2_ CONFIG=flow/config_1g2.mk RTL_FILES="$(ECO2_RTL_FILES)" FLOORPLAN_CELLS=$(SYNTH_DIR)/cells.txt \
+	HANDOFF=$(G12_HANDOFF) RUN=$(G12_RUN) SIGNOFF_DIR=$(G12_SIGNOFF_DIR) CHECKS_LOGS=$(G12_CHECKS_LOGS)
 
 .PHONY: 1g2 1g2-sources 1g2-synth 1g2-place 1g2-cts 1g2-grt 1g2-place-ci 1g2-handoff 1g2-checks 1g2-pictures signoff-1g2
 

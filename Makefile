@@ -7,6 +7,8 @@ COMBINE_LANES ?= 8
 RTL_FILES ?= $(wildcard $(CURDIR)/rtl/*.sv)
 CONSTRAINTS ?= $(CURDIR)/constraints
 SDC := $(CONSTRAINTS)/dce_func.sdc
+# Synthesis reads the same constraints unless a build gives it others.
+SYNTH_SDC = $(SDC)
 # The mode constraints are $(CONSTRAINTS)/$(SDC_PREFIX)MODE.sdc: dce_func.sdc and dce_shift.sdc here.
 SDC_PREFIX := dce_
 
@@ -49,11 +51,11 @@ HANDOFF_AFTER ?= $(STAMPS)/final
 
 ifndef HANDOFF_ONLY
 $(STAMPS)/synth: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(SYNTH_INPUTS) $(TOOL_VALUES) --value "COMBINE_LANES=$(COMBINE_LANES)"
+	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_INPUTS) $(TOOL_VALUES) --value "COMBINE_LANES=$(COMBINE_LANES)"
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	@$(STAMP) $@ $< $(CONFIG):-+SYNTHESIS+CELLS+CORNERS+FLOORPLAN flow/floorplan.py flow/pdn.tcl flow/pdn_vias.tcl flow/scan_swap.tcl \
-		$(filter-out $(SYNTH_DIR)/cells.txt,$(FLOORPLAN_CELLS)) --value "$(FLOW_SDC_EDIT)"
+		$(filter-out $(SYNTH_DIR)/cells.txt,$(FLOORPLAN_CELLS)) $(filter-out $(SYNTH_SDC),$(SDC)) --value "$(FLOW_SDC_EDIT)"
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@$(STAMP) $@ $< $(CONFIG):PLACEMENT flow/scan_stitch.tcl flow/port_buffers.tcl
@@ -86,7 +88,7 @@ synth: $(SYNTH_DIR)/dce.v
 $(SYNTH_DIR)/dce.v: $(STAMPS)/synth
 	mkdir -p $(SYNTH_DIR)
 	cd $(SYNTH_DIR) && env FLOW_HOME=$(FLOW_HOME) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) \
-		COMBINE_LANES=$(COMBINE_LANES) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) TMPDIR=/tmp \
+		COMBINE_LANES=$(COMBINE_LANES) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SYNTH_SDC) TMPDIR=/tmp \
 		$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
 

@@ -56,6 +56,10 @@ export DCE_ROOT
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 60 -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size 32
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repair at 833 ps rebuilt 1,160 cones after the tree, which took a return buffer's read pointer from 20 to 38
+# cells. Repair sizes, buffers and swaps Vt here, and leaves the synthesized logic and its fanout alone.
+export SKIP_PIN_SWAP = 1
+export SKIP_GATE_CLONING = 1
 export SRAM_CLOCK_ADVANCE = 40
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
