@@ -10,7 +10,7 @@ by cycle in a simulation of the synchronizer. DR-31 to DR-36 came from one revie
 worked a write and a read at every ``pclk`` edge offset through it for pulses across 0, 1 and 6 edges, in a
 simulation of the synchronizer and register file and of the whole block. DR-37 to DR-45 came from one review of
 the 1.2 GHz grade (level ``dce_1g2``) against the interface and the grade's locked limits, which the notes after
-the table describe. Each row is a fault shown with a concrete
+the table describe. DR-46 came from a gate-level run of the grade's sign-off. Each row is a fault shown with a concrete
 case. The fixes are specified in "Interface of the dispatch and combine engine" and in the
 plan. A test is named only where its check exists in the testbench, a model or a script today, or for DR-19 to DR-22
 in the ECO's patch of the testbench. The measured figures come from ``python3 scripts/check_latency.py`` at commit
@@ -426,7 +426,8 @@ cafa6e9.
        block and chip grid is the chip's to decide. The plan's estimate for the same netlist is about 100 mW with the
        leakage, which the grade's run record compares.
      - sign-off ``power`` and ``ir`` on ``signoff/dce_1g2.toml``, whose figures the grade's integration section
-       gives; the quadrant's drop analysis with four copies is the chip's
+       gives (run 21: 100.6 mW, 1.51% on ``VDD`` and 1.12% on ``VSS``, which leaves the chip grid 1.49% and 1.88%);
+       the quadrant's drop analysis with four copies is the chip's
      - specified
    * - DR-39
      - The plan holds the grade to latencies of 3 and 6 cycles, but nothing checks them. The locked goal on
@@ -519,6 +520,18 @@ cafa6e9.
        +29.0 ps.
      - the deficit table of run 17 in its record, made again
      - fixed
+   * - DR-46
+     - The bench's ``scan_then_reset`` sets ``rst_n`` and its counter ``edges_since_fall`` to 0 in the time step of a
+       ``clk`` edge, right after ``@(posedge clk)``, and its ``always @(posedge clk)`` block counts that edge too if
+       it runs after the task. The order of the two processes in one step is not defined. On run 19's routed netlist
+       the block ran after the task, so the check of edge 4 read the valids before edge 3's update and failed
+       sign-off's gate-level run, although the netlist clears the valids at edge 3 as the RTL does (trace in
+       ``runs/19-grade.rst``). On the RTL and the synthesized netlist the block ran first.
+     - medium
+     - The bench must set the reset off the clock edge, or count from the first edge after the fall. The bench of
+       release 1.3 is locked for the grade and stays as it is, so the race is listed and not fixed here.
+     - sign-off ``gatesim`` item ``final/test=reset_phases`` on each routed netlist of the grade
+     - open
 
 For the review of the 1.2 GHz grade we read its plan, the deficit record of run 17, both pairs of constraints, the
 grade's sign-off configuration beside those of dce and ``dce_eco2``, ``1g2.mk``, ``flow/config_1g2.mk``,

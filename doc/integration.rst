@@ -349,6 +349,72 @@ The shift time is set by the longest chain. The first stages of the two reset sy
 clock tree is built the chains are stitched again leaf by leaf, so the order of the flops changes with every layout,
 and ``scan_chains.txt`` of the same run must go with the netlist.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (release 1.4, run 21) is release 1.3's RTL laid out again with ``clk`` at 833 ps. Take its views
+from ``make 1g2-handoff``, which writes them into ``build/handoff-1g2`` with the same rules as above. The grade takes
+the place of release 1.3 in the same quadrant, in either orientation.
+
+What is the same as release 1.3:
+
+- the function, cycle for cycle, with the dispatch latency of 3 cycles and the combine latency of 6
+- the outline (131.868 by 259.470 um), every pin with its layer, place and order, and the M9 supply straps. The
+  views check holds the grade's LEF, its size and every pin and strap, equal to run 17's, and sign-off holds the
+  grade's pins, outline and M9 to run 17's DEF.
+- the port budgets, which are absolute delays, the APB clock of 5 ns, the scan shift at 100 MHz over 16 chains, and
+  the reset and enable sequence, which counts edges
+- the netlist that synthesis builds from the RTL (release 1.3's), but not the layout, so the hold buffers, the
+  clock tree and the scan chain order are the grade's own
+
+What differs:
+
+.. list-table:: Release 1.3 (run 17) and the grade (run 21), from the hand-off reports and sign-off
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 21
+   * - ``clk`` period, and the crossing and reset bounds
+     - 909 ps
+     - 833 ps
+   * - ``clk`` registers' mean arrival at SS, TT, FF
+     - 303.0, 226.0, 182.0 ps
+     - 313.0, 234.4, 189.5 ps
+   * - ``clk`` registers' arrival range at SS
+     - 288.1 to 326.2 ps
+     - 293.5 to 339.8 ps
+   * - SRAM clock pins ahead of the registers' mean at SS
+     - 44.0 ps
+     - 42.3 ps
+   * - ``pclk`` registers' mean arrival at SS, TT, FF
+     - 117.9, 86.5, 68.2 ps
+     - 91.9, 67.3, 53.2 ps
+   * - power on the workload at TT (estimate)
+     - 91.8 mW
+     - 100.6 mW, 67.1 mW of it in the SRAMs (estimate)
+   * - static drop in the block at TT (estimate)
+     - 1.15% (8.0 mV) on ``VDD``
+     - 1.51% (10.6 mV) on ``VDD`` and 1.12% (7.9 mV) on ``VSS``, at TT on the workload
+   * - SLVT share
+     - 15.5%
+     - 23.1%
+   * - cells placed (with taps, tree and hold buffers)
+     - 60,263
+     - 59,782
+   * - longest scan chain
+     - 729 flops
+     - 729 flops
+
+The chip's tree must balance the grade's clock pin to the grade's own arrivals, which its timing views and
+constraints carry. A chip tree built for run 17 reaches the grade's registers about 10 ps early at SS, and every
+output of the grade then leaves that much later than the outside budget counts, while an input may change 7.5 ps
+before the grade's registers at FF. ``pclk`` arrives 26 ps earlier, which the APB budget of 2 ns takes up. The
+grade draws more current through the same straps. Its block drop on ``VDD`` (10.6 mV) leaves the chip grid 1.49%
+(10.4 mV) of the 3%, less than the 1.85% (13.0 mV) that release 1.3 left, and 1.88% (13.1 mV) on ``VSS``. The
+quadrant's drop must be checked again with four copies of the grade against those shares (review case DR-38). The
+grade's scan chains hold other flops in another order, so its ``scan_chains.txt`` must go with its netlist.
+
 What rests on estimates
 -----------------------
 

@@ -6,7 +6,8 @@ Dispatch quantizes outgoing token chunks to FP8 E4M3 with one E8M0 scale per 32-
 once with a mask of its top-4 experts. Receive lands the chunks of 8 senders in two ping-pong slot buffers and hands
 them to the 4 local experts as contiguous batches. Combine multiplies the rows that the experts return by their
 gates, accumulates them in FP32 and sends finished rows back as BF16. We harden the block flat on ASAP7 at 909 ps
-with about 50,000 cells and ten fakeram7_64x256 SRAMs.
+with about 50,000 cells and ten fakeram7_64x256 SRAMs. The 1.2 GHz grade of release 1.3, at 833 ps, has a plan of its
+own ("Plan of the 1.2 GHz grade").
 
 What is seen at the ports and registers is specified in "Interface of the dispatch and combine engine". This plan
 covers how the block is built, the floorplan and clocking, the sizes and margins behind them, and how we verify

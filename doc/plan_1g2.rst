@@ -82,6 +82,17 @@ Budgets that the grade moves
 - Clock latency. The integration notes give run 17's insertion delay. The grade's tree is new, so its latency is
   given in its own section, and the top must balance the grade's clock to it.
 
+Outcome
+-------
+
+Synthesis at 833 ps met the period on its own (run 18, +16.7 ps at sign-off), so the other timing fixes were not
+needed. It broke the fanout target, though: the adders' subtract control drove up to 78 cells. Register copies in
+synthesis mended that and broke sign-off's comparison with the RTL (run 19). The grade therefore lays out release
+1.3's netlist, synthesized against the 909 ps constraints, and keeps repair after the tree from rebuilding or cloning
+logic, which had taken one register to 38 cells (run 20). Run 21 meets every target. SLVT came to 23.1%, inside the
+estimate, and hold at FF to +11.7 ps, below the +13.75 ps of release 1.3. Its power is compared with the estimate in
+run 21's record.
+
 RTL changes
 -----------
 

@@ -1,40 +1,33 @@
-Release 1.3 of the dispatch and combine engine
+Release 1.4 of the dispatch and combine engine
 ==============================================
 
-Release 1.3 is the ``dce`` block of release 1.2 with one more functional ECO: no APB write completes without
-``apb_pslverr`` and is then dropped by the APB reset. The frozen RTL of commit ef68dd2, run 15's layout and release
-1.2's ECO (run 16) stay as they are, and ``make`` and ``make eco`` still rebuild runs 15 and 16. The fix and its tests
-are further patches in ``eco/``, applied after release 1.2's, and ``make eco2`` changes run 16's routed database by
-script into run 17 ("ECO of release 1.3" in ``runs/``). The release commit is f110bb0. ``make signoff
-ECO2_SIGNOFF_ARGS=--release`` in a clean worktree of it, from an empty build folder, rebuilt the three levels to GDS
-and gave ``SIGNOFF PASS`` for ``dce_eco2`` with the record and the release bars met, and for ``dce_eco`` and ``dce``,
-and the project's checks all passed on run 17 ("ECO of release 1.3" in ``runs/``).
+Release 1.4 adds a 1.2 GHz grade of the ``dce`` block (level ``dce_1g2``) for the chip's faster bin. The grade is
+release 1.3's RTL, cycle for cycle the same, laid out again with ``clk`` at 833 ps, and takes release 1.3's place in
+the same quadrant with the same outline, pins, pin order and supply straps. Release 1.3 (run 17) and the levels
+before it stay as they are, and ``make``, ``make eco`` and ``make eco2`` still rebuild runs 15 to 17 byte for byte.
+The grade is run 21 ("The 1.2 GHz grade from release 1.3's netlist" in ``runs/``), built by ``make 1g2`` and signed
+off by ``make signoff-1g2`` against the specification's locked limits of the grade. The release run, ``make
+signoff-1g2 G12_SIGNOFF_ARGS=--release`` from a clean checkout and an empty build folder followed by ``make
+signoff`` at the same commit, has not been run yet, and until it gives ``SIGNOFF PASS`` the grade is not released.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-Release 1.2 (commit 7cef838) refused APB writes from the state reset of the APB synchronizer. A write whose setup
-phase ended at the third ``pclk`` edge after ``presetn`` fell therefore completed without an error, and the state
-reset at the fourth edge dropped it, for a pulse of any length (review case DR-23). A driver that sees no error does
-not write again, so the register silently kept its default. In release 1.3:
-
-- The register file takes the refusal from the synchronizer's ready output, which falls one edge earlier, so a write
-  is refused for a setup phase that ends at P3 to P(m+4). Every write that completes without ``apb_pslverr`` takes
-  effect. "Interface of the dispatch and combine engine" (Resets) gives the outcome of a write and a read at every
-  edge, the first cycle after the reset with the map refusal rules, and the spacing at which close pulses merge.
-- The ECO adds one gate, a NOR2x1 of the third and fourth stages at the one pin where the state reset entered the
-  refusal, and reroutes four nets. Pins, pin order, outline, clock tree and the place of every other cell are run
-  16's, which ``signoff/dce_eco2.toml`` holds with a ``[frozen]`` table. It needed no exception.
-- The bench run ``apb_reset`` puts a write and a read at every edge from P-1 to P(m+6) of pulses across 0, 1 and 6
-  edges in traffic, and ``reset_phases`` adds falls and rises near clock edges, both outcomes of the recovery window,
-  close pulses, a 1 ps pulse and a reset around a scan shift, on both resets. On release 1.2's RTL ``apb_reset``
-  fails at the write at P3, and on release 1.3 all twelve runs pass. A planted fault puts the old refusal back and
-  must fail ``apb_reset``.
-- The formal task ``apb_write_eco`` proves that a write to a read-write register completes without ``apb_pslverr``
-  exactly when it takes effect, for ``presetn`` pulses of any length and any legal APB sequence, and
-  ``apb_write_released`` fails on release 1.2.
-- A review of the change raised DR-31 to DR-36, all in the specification's wording or its records. The RTL needed no
-  further change for them.
+- The grade's limits are those of dce with the core clock and the longest ``set_max_delay`` at 833 ps and the SRAM
+  power of the drop check at 3.3 mW a macro. Its constraints (``constraints/dce_1g2_func.sdc`` and
+  ``dce_1g2_shift.sdc``) are dce's with those bounds at 833 ps.
+- Run 17 timed at 833 ps failed 207 endpoints, the worst by 40.3 ps ("Run 17 timed at 833 ps" in ``runs/``). A new
+  layout of release 1.3's netlist at 833 ps, with repair kept from rebuilding logic so that no register drives more
+  than 32 cells, met every target (run 21). Synthesis at 833 ps was tried first and dropped (runs 18 and 19).
+- ``signoff/dce_1g2.toml`` holds the grade's pins, pin order, outline and M9 straps to run 17's DEF, its dispatch
+  latency to 3 cycles, and plants the eleven faults of dce and both ECOs into the grade's sources. The project's
+  checks run on the grade at its period, hold its latencies to release 1.3's and its LEF to run 17's.
+- The RTL did not change. The bench of release 1.3 is locked and passes unchanged at 833 ps, with the dispatch
+  latency of 3 cycles and the combine rate of 99.5%.
+- A review of the plan, the limits and the configuration raised DR-37 to DR-45, and the grade's gate-level sign-off
+  DR-46, a race in the bench. "Integration notes for the dispatch and combine engine" has a section on what the
+  grade keeps and what differs: clock arrival, power and the timing views.
+- CI also runs the grade's lock, design and bench checks, its flow through placement and its early sign-off run.
 
 Contents
 --------
@@ -46,8 +39,9 @@ Contents
   ``signoff/``.
 - The ECOs: the patches in ``eco/``, their scripts ``flow/eco.tcl`` and ``flow/eco2.tcl``, make rules ``eco.mk``
   and ``eco2.mk``, and sign-off configurations ``signoff/dce_eco.toml`` and ``signoff/dce_eco2.toml``.
-- The hand-off views of run 17 that ``make eco2-handoff`` writes, listed in "Integration notes for the dispatch and
-  combine engine".
+- The hand-off views of run 17 that ``make eco2-handoff`` writes, and those of the grade that ``make 1g2-handoff``
+  writes, listed in "Integration notes for the dispatch and combine engine".
+- The grade: ``1g2.mk``, ``flow/config_1g2.mk``, its constraints and ``signoff/dce_1g2.toml``.
 - The interface specification, the plan, the design review and the integration notes in ``doc/``, and the run records
   in ``runs/``.
 - The project's own checks (latency, stage spread, fanout, SLVT share, floorplan and scan, scan shift, four-state,
@@ -60,54 +54,64 @@ Contents
 Figures
 -------
 
-.. list-table:: Run 17 (``make signoff ECO2_SIGNOFF_ARGS=--record`` at 40d0c59 in a clean worktree)
+.. list-table:: The grade, run 21 (sign-off runs on run 21 at b037584 and ``make 1g2-checks``)
    :header-rows: 1
 
    * - figure
      - target
-     - run 17
-   * - setup slack at SS with 5% OCV
+     - run 21
+   * - setup slack at SS with 5% OCV, 833 ps
      - at least 0
-     - +43.6 ps in ``func``, +99.2 ps in ``shift``
+     - +17.9 ps in ``func``, +22.9 ps in ``shift``
    * - hold slack
      - at least 0
-     - +13.75 ps at FF, +20.0 ps at TT, +32.6 ps at SS, in both modes
-   * - die
-     - at most 34,216 um2
-     - 131.868 by 259.470 um (34,216 um2)
+     - +11.7 ps at FF, +18.3 ps at TT, +32.4 ps at SS, in both modes
+   * - die, outline, pins and straps
+     - at most 34,216 um2, equal to run 17's
+     - 131.868 by 259.470 um, equal
    * - cells
      - about 50,000
-     - 46,754 after synthesis of the RTL with both patches, 60,263 placed
+     - 46,764 after synthesis, 59,782 placed
    * - combine sustained rate
      - at least 90%
      - 99.5%
-   * - dispatch latency
-     - at most 9 cycles
-     - 3 cycles
-   * - combine latency
-     - at most 12 cycles, no spread
-     - 6 cycles, no spread
+   * - dispatch and combine latency
+     - 3 and 6 cycles
+     - 3 and 6 cycles, no spread
    * - stage spread
      - every judged stage within 20% of the slowest
-     - dispatch 95.2% to 100%, combine 93.2% to 100%
+     - dispatch 93.3% to 100%, combine 95.4% to 100%
+   * - pipeline register fanout
+     - at most 32
+     - at most 32
    * - longest scan chain
      - at most 5% over an even share
      - 729 against 702.5, 3.8% over
    * - SLVT share
      - at most 32%
-     - 15.5%
+     - 23.1%
    * - static drop
      - at most 3% per rail
-     - 1.15% on ``VDD``, 1.05% on ``VSS``, at TT (estimate)
+     - 1.51% on ``VDD``, 1.12% on ``VSS``, at TT (estimate)
    * - power on the workload
      -
-     - 91.8 mW (estimate)
-   * - ECO against run 16
-     - the ECO's own goals
-     - 1 cell added, none removed, resized or moved, 4 nets rerouted
+     - 100.6 mW (estimate)
+
+Release 1.3's figures stand in its note (commit f110bb0) and in the README.
 
 Known weaknesses and estimates
 ------------------------------
+
+- The bench of release 1.3 sets ``rst_n`` and clears its edge counter in the time step of a ``clk`` edge in its scan
+  phase, so a gate-level run can count one edge early, as on run 19's netlist (DR-46). Run 21 passed. The bench is
+  locked and was not changed.
+- The grade's netlist is synthesized against the 909 ps constraints, and repair after the tree only sizes, buffers
+  and swaps Vt, because synthesis at 833 ps broke the fanout target and its register copies the RTL comparison.
+- The grade's clock reaches its registers 10 ps later at SS than run 17's, so the chip's tree is balanced to the
+  grade's views. Its block drop on ``VDD`` is 1.51% (1.15% in release 1.3), which leaves the chip grid 1.49% of the
+  3%, and the quadrant's drop with four copies of the grade is the chip's to check.
+- The grade's worst shift-mode path, a scan input into the ``pclk`` chain against the 833 ps crossing bound, has
+  +22.9 ps (DR-41).
 
 - The kit gives the SRAM a typical view only, so every timing figure through an SRAM is an estimate, derated by 10%
   at every corner. The block's typical view is written the same way as the slow and fast ones.

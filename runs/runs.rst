@@ -255,3 +255,42 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - not run (incremental)
      - 0
      - 8,821
+   * - `18 <18-grade.rst>`_
+     - ``make 1g2`` with the synthesis of 46d455c, the 1.2 GHz grade at 833 ps on run 15's floorplan, then
+       ``signoff run signoff/dce_1g2.toml --only slack,electrical,frozen``
+     - GDS, sign-off of slack, electrical and frozen; register fanout over 32
+     - +11.2
+     - 0
+     - +13.5
+     - not recorded
+     - 0
+     - 8,909
+   * - `19 <19-grade.rst>`_
+     - ``make 1g2`` with the synthesis of 8a48704 (register copies), then ``signoff run signoff/dce_1g2.toml``
+       at 5f46e2f
+     - GDS, sign-off with ``rtl`` and ``gatesim`` failing
+     - +13.1
+     - 0
+     - +12.7
+     - not recorded
+     - 0
+     - 8,794
+   * - `20 <21-grade.rst>`_
+     - ``make 1g2`` with release 1.3's netlist, before ``SKIP_PIN_SWAP`` and ``SKIP_GATE_CLONING``
+     - GDS; register fanout 38 after routing
+     - +12.1
+     - 0
+     - +14.1
+     - not recorded
+     - 0
+     - 8,837
+   * - `21 <21-grade.rst>`_
+     - ``make 1g2`` at b037584, then ``signoff run signoff/dce_1g2.toml --only gatesim,rtl,equiv`` and
+       ``--record`` with the figures' checks
+     - GDS, checks, hand-off, partial sign-off and record
+     - +14.7
+     - 0
+     - +12.8
+     - not recorded
+     - 0
+     - 8,862

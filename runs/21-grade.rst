@@ -1,0 +1,136 @@
+The 1.2 GHz grade from release 1.3's netlist
+============================================
+
+Runs 18 and 19 met 833 ps, but synthesis at that period broke other targets: the adders' subtract control drove up to
+78 cells (run 18), and the register copies that mended it failed sign-off's comparison with the RTL (run 19). Runs 20
+and 21 lay out release 1.3's own netlist, synthesized as for release 1.3 against the 909 ps constraints (46,764
+cells, the same file as ``make eco2-synth`` writes), on run 15's floorplan with the grade's constraints at 833 ps.
+
+Run 20 used the grade's flow settings as they were. It met timing (+12.1 ps setup at SS and +14.1 ps hold at FF in
+the flow's report, +15.0 ps by the deficit timing), but one register went over the fanout target after routing:
+``u_combine.g_return_buffer[8].u_return_buffer.read_pointer[0]`` reached 38 cells, against 20 in the netlist. The
+repair after the clock tree had rebuilt 1,160 cones of logic on the way to 833 ps, and some of the new cones read the
+pointer. Run 21 keeps repair from rebuilding and cloning logic (``SKIP_PIN_SWAP`` and ``SKIP_GATE_CLONING`` in
+``flow/config_1g2.mk``), so it can only size, buffer and swap Vt. ``make 1g2`` at b037584 rebuilt run 21 with the
+same DEF byte for byte as the trial before the commit.
+
+Deficit against the result
+--------------------------
+
+The same deficit timing as for run 17 (``scripts/deficit_paths.tcl`` and ``scripts/deficit.py``, SS with OCV at
+833 ps) on the DEF and SPEF of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 17: failing, worst (ps)
+     - run 21: failing, worst (ps)
+   * - dispatch token-in skid
+     - 3, -40.3
+     - 0, +74.1
+   * - dispatch block scale and header
+     - 44, -25.8
+     - 0, +19.8
+   * - dispatch converters
+     - 0, +1.3
+     - 0, +40.6
+   * - combine return-in skid
+     - 0, +27.0
+     - 0, +22.9
+   * - combine gate product
+     - 9, -28.1
+     - 0, +25.6
+   * - combine decode and bank read
+     - 0, +25.2
+     - 0, +56.2
+   * - combine align
+     - 59, -8.3
+     - 0, +18.6
+   * - combine sum
+     - 67, -9.0
+     - 0, +20.7
+   * - combine normalize and write
+     - 5, -7.3
+     - 0, +44.8
+   * - combine readout
+     - 20, -31.8
+     - 0, +21.9
+   * - receive
+     - 0, +28.1
+     - 0, +77.8
+   * - all 14,728 endpoints
+     - 207, -40.3, -1,654 ps in all
+     - 0, +18.6
+
+The token-in stage, whose worst path starts at ``tok_route``, gained most. The align and sum stages of the adders were
+met by sizing and Vt alone, with SLVT on 23.1% of the cells against 15.5% in run 17.
+
+Sign-off timing
+---------------
+
+From ``signoff run signoff/dce_1g2.toml --record`` on run 21 (``timing/MODE/CORNER/setup.rpt``, ``hold.rpt`` and
+``sta.tsv``). The worst setup slack is +17.9 ps in ``func`` and +22.9 ps in ``shift`` at SS, and the worst hold
+slack +11.7 ps at FF, +18.3 ps at TT and +32.4 ps at SS, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+     - what limits it
+   * - ``u_combine.u_acc_bank_4.u_ram`` to ``u_combine.g_lane[3].u_lane.u_add.align_shift[14]/D``, SS, ``func``
+     - +17.9 ps
+     - 240 ps of SRAM access in the typical-only view with its 10% derate, then 17 levels of the align stage's
+       exponent compare and shift decode
+   * - ``scan_in[15]`` to ``u_apb_regs.expert_map[116]/SI``, SS, both modes
+     - +22.9 ps
+     - the 833 ps crossing bound, counted from ``clk``'s mean arrival (313 ps) plus the 400 ps tester budget, and
+       59 ps of hold buffers that the scan input's hold at FF asks for (review case DR-41)
+   * - ``apb_pwdata[1]`` to ``u_apb_regs.irq_enable[1]/D``, FF, both modes
+     - +11.7 ps
+     - the APB input's minimum delay of 0 from ``pclk``'s mean arrival, against a register clocked later than the
+       mean, padded by routed hold repair to about its margin of 12 ps
+   * - ``u_combine.g_return_buffer[4].u_return_buffer.entry[0][9]`` to ``g_return_buffer[3]...entry[1][29]/SI``, FF
+     - +13.6 ps
+     - a shift link between two flops on one clock leaf, the worst of the register-to-register hold paths
+
+Checks
+------
+
+``make 1g2-checks`` on run 21, without the views step, which needs the grade's sign-off of the same layout:
+
+- latency: combine 6 cycles and dispatch 3, exactly release 1.3's
+- stage spread: the slowest dispatch stage needs 813 ps and the slowest combine stage 814 ps, and every stage lies
+  within 93.3% to 100% of its pipeline's slowest
+- register fanout at most 32 cells (``u_combine.write_finish_token[2]``), SLVT share 23.1% (13,781 of 59,782
+  cells), utilization 59.8% after routing
+- floorplan and scan: 13 of 13, 16 chains of 728 to 729 flops on ``clk`` and 307 on ``pclk``, 3.8% over an even
+  share; the scan shift simulation passed all 16 chains and the four-state check found no control output unknown
+- ``clk`` insertion delay 227.2 to 338.3 ps in the stage check's timing, and the registers' mean arrival 313.0 ps at
+  SS in the hand-off's clock report (303.0 ps in run 17)
+- the hand-off LEF equal to run 17's in size and every pin and strap
+
+Power
+-----
+
+The plan estimated 98.6 mW for run 17's netlist at 833 ps, and about 101 mW with more logic and SLVT. Sign-off gives
+run 21 100.6 mW on the workload at TT (67.1 mW in the SRAMs, 1.49 mW of leakage), against 91.8 mW for run 17 at
+909 ps, and a static drop of 1.51% (10.6 mV) on ``VDD`` and 1.12% (7.9 mV) on ``VSS``, against 1.15% and 1.05%.
+The review put the plan's 98.6 mW 1.4 mW low for the leakage it left out (DR-38), and the rest of the difference is
+the grade's own cells.
+
+.. image:: 21-units.png
+   :width: 400
+   :alt: routed layout of run 21 with the cells coloured by unit
+
+.. image:: 21-congestion.png
+   :width: 400
+   :alt: cell density and global-route congestion of run 21
+
+Not checked here
+----------------
+
+The gate-level race of review case DR-46 did not show on run 21's netlist, whose sign-off ``gatesim`` passed 24 of
+24 (``signoff run --only gatesim,rtl,equiv``, where ``rtl`` passed 7 of 7). The race stays in the bench and may show
+on another netlist.
