@@ -98,7 +98,7 @@ slack +11.7 ps at FF, +18.3 ps at TT and +32.4 ps at SS, in both modes.
 Checks
 ------
 
-``make 1g2-checks`` on run 21, without the views step, which needs the grade's sign-off of the same layout:
+``make 1g2-checks`` on run 21, after its whole sign-off, passed all 7 steps:
 
 - latency: combine 6 cycles and dispatch 3, exactly release 1.3's
 - stage spread: the slowest dispatch stage needs 813 ps and the slowest combine stage 814 ps, and every stage lies
@@ -109,7 +109,8 @@ Checks
   share; the scan shift simulation passed all 16 chains and the four-state check found no control output unknown
 - ``clk`` insertion delay 227.2 to 338.3 ps in the stage check's timing, and the registers' mean arrival 313.0 ps at
   SS in the hand-off's clock report (303.0 ps in run 17)
-- the hand-off LEF equal to run 17's in size and every pin and strap
+- the views check: the LEF's pins against the RTL and the plan, the LEF equal to run 17's in size and every pin and
+  strap, and the timing views and constraints against the grade's sign-off
 
 Power
 -----
@@ -127,6 +128,49 @@ the grade's own cells.
 .. image:: 21-congestion.png
    :width: 400
    :alt: cell density and global-route congestion of run 21
+
+Whole sign-off
+--------------
+
+``signoff run signoff/dce_1g2.toml -j 10`` on run 21 at 45fee07, with the record of run 21 in ``runs/signoff.csv``,
+gave ``SIGNOFF PASS`` in 100 minutes. It was not a release run, which must start from a clean checkout and an empty
+build folder::
+
+    N/A  rebuilt     no of view items passed
+    PASS  lock        3 of 3 items passed
+    N/A  antenna     the of has items passed
+    PASS  placement   4 of 4 items passed
+    PASS  grid        7 of 7 items passed
+    PASS  macros      7 of 7 items passed
+    PASS  size        2 of 2 items passed
+    PASS  structure   7 of 7 items passed
+    PASS  design      14 of 14 items passed
+    PASS  frozen      5 of 5 items passed
+    PASS  parasitics  3 of 3 items passed
+    PASS  electrical  13 of 13 items passed
+    PASS  slack       42 of 42 items passed
+    PASS  corners     11 of 11 items passed
+    PASS  equiv       6 of 6 items passed
+    PASS  coverage    3 of 3 items passed
+    PASS  crossings   7 of 7 items passed
+    PASS  lvs         7 of 7 items passed
+    PASS  bench       16 of 16 items passed
+    PASS  routing     6 of 6 items passed
+    PASS  power       4 of 4 items passed
+    PASS  rtl         7 of 7 items passed
+    PASS  gatesim     24 of 24 items passed
+    PASS  ir          2 of 2 items passed
+    PASS  drc         3 of 3 items passed
+    PASS  mutants     2 of 2 items passed
+    PASS  exceptions  3 of 3 items passed
+    PASS  clocks      16 of 16 items passed
+    PASS  constrained 19 of 19 items passed
+    PASS  sdc         23 of 23 items passed
+    N/A  levels      no of is items passed
+    PASS  goals       5 of 5 items passed
+    PASS  faults      11 of 11 items passed
+    PASS  record      17 of 17 items passed
+    SIGNOFF PASS dce_1g2: 31 passed; not applicable: antenna, rebuilt, levels
 
 Not checked here
 ----------------
