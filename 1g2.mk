@@ -60,8 +60,9 @@ $(G12)/design.json: $(ECO2)/design.json 1g2.mk
 	$(MAKE) --no-print-directory handoff $(G12_OVERRIDES)
 
 # The grade keeps release 1.3's latencies exactly, and the views check holds its abstract to release 1.3's, so run
-# 17's hand-off is made first.
-1g2-checks: 1g2 eco2-handoff
+# 17's hand-off is made first. The views check reads the grade's own hand-off, which is made before it too: from an
+# empty build folder, the checks otherwise found no LEF (make signoff-1g2 --release at 187fade).
+1g2-checks: 1g2 eco2-handoff 1g2-handoff
 	RESULTS="$(G12_RESULTS)" FLOORPLAN_DIR="$(G12_BUILD)/floorplan" HANDOFF="$(G12_HANDOFF)" \
 		CHECKS_REFERENCE_LEF="$(ECO2_HANDOFF)/dce.lef" CHECKS_LATENCIES="--combine-cycles 6 --dispatch-cycles 3" \
 		SIGNOFF_DIR="$(G12_SIGNOFF_DIR)" RTL_DIR="$(ECO2_SOURCES)/rtl" CHECKS_LOGS="$(G12_CHECKS_LOGS)" \
@@ -73,7 +74,8 @@ $(G12)/design.json: $(ECO2)/design.json 1g2.mk
 
 # SIGN-OFF
 # The grade's sign-off compares its pins, outline and straps with run 17's final DEF, which make eco2 builds. The
-# checks and the hand-off follow it, since the views check and the hand-off's drop report read its results. Any
+# checks follow it, since the views check reads its results, and make the grade's hand-off first; the hand-off is
+# made again after them, so that its drop and measured reports take the sign-off's and the checks' figures. Any
 # failure fails the target.
 G12_FAILED := $(G12_BUILD)/signoff.failed
 
