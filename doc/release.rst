@@ -6,9 +6,14 @@ release 1.3's RTL, cycle for cycle the same, laid out again with ``clk`` at 833 
 the same quadrant with the same outline, pins, pin order and supply straps. Release 1.3 (run 17) and the levels
 before it stay as they are, and ``make``, ``make eco`` and ``make eco2`` still rebuild runs 15 to 17 byte for byte.
 The grade is run 21 ("The 1.2 GHz grade from release 1.3's netlist" in ``runs/``), built by ``make 1g2`` and signed
-off by ``make signoff-1g2`` against the specification's locked limits of the grade. The release run, ``make
-signoff-1g2 G12_SIGNOFF_ARGS=--release`` from a clean checkout and an empty build folder followed by ``make
-signoff`` at the same commit, has not been run yet, and until it gives ``SIGNOFF PASS`` the grade is not released.
+off by ``make signoff-1g2`` against the specification's locked limits of the grade. Release 1.4 is commit 187fade.
+From a clean checkout of it and an empty build folder, the grade's sign-off with ``--release`` gave ``SIGNOFF PASS``
+with 31 checks passed, the project's checks, run after the grade's hand-off, passed all 7 steps on run 21, and ``make
+signoff`` at the same commit gave ``SIGNOFF PASS`` on ``dce``, ``dce_eco`` and ``dce_eco2`` ("The 1.2 GHz grade from
+release 1.3's netlist" in ``runs/``, Release run). At 187fade, ``make signoff-1g2`` runs the project's checks before
+the grade's hand-off, so that from an empty build folder its views check fails for want of the LEF and the target
+ends with exit 2 although sign-off passed: run ``make 1g2-handoff`` and ``make 1g2-checks`` after it there, or take
+0772aba, where ``make 1g2-checks`` builds the hand-off itself.
 
 Changes from release 1.3
 ------------------------

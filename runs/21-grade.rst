@@ -136,9 +136,9 @@ Whole sign-off
 gave ``SIGNOFF PASS`` in 100 minutes. It was not a release run, which must start from a clean checkout and an empty
 build folder::
 
-    N/A  rebuilt     no of view items passed
+    N/A   rebuilt     no [[rebuilt]] view is listed
     PASS  lock        3 of 3 items passed
-    N/A  antenna     the of has items passed
+    N/A   antenna     the kit has no antenna rules
     PASS  placement   4 of 4 items passed
     PASS  grid        7 of 7 items passed
     PASS  macros      7 of 7 items passed
@@ -166,11 +166,79 @@ build folder::
     PASS  clocks      16 of 16 items passed
     PASS  constrained 19 of 19 items passed
     PASS  sdc         23 of 23 items passed
-    N/A  levels      no of is items passed
+    N/A   levels      no macro is a hardened block with a gds and no netlist
     PASS  goals       5 of 5 items passed
     PASS  faults      11 of 11 items passed
     PASS  record      17 of 17 items passed
     SIGNOFF PASS dce_1g2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Release run
+-----------
+
+Release 1.4 is commit 187fade. In a clean worktree of it with an empty build folder, ``make signoff-1g2
+G12_SIGNOFF_ARGS=--release G12_RUN=21`` rebuilt runs 15, 16 and 17 and the grade, each final DEF equal byte for byte
+to the earlier builds (run 21's to the build of b037584), and ran ``signoff run signoff/dce_1g2.toml -j 8
+--release``, which gave ``SIGNOFF PASS`` in 106 minutes (signoff 1.6d)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    PASS  faults       11 of 11 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS dce_1g2: 31 passed; not applicable: antenna, rebuilt, levels
+
+The record check found the figures of ``runs/signoff.csv`` again: setup +17.9 ps, hold +11.7 ps, 100.65 mW, 46,754
+synthesized cells, 52,378 timed endpoints.
+
+The make target itself ended with exit 2. It ran the project's checks before the grade's hand-off, so in the empty
+build folder the views check found no LEF and failed, and the other 6 steps passed. At the same commit, in the same
+folder, ``make 1g2-handoff``, ``make 1g2-checks`` and ``make 1g2-handoff`` then ended with exit 0: the checks passed
+all 7 steps, the views within 3.3 ps (slow), 4.4 ps (fast) and 4.7 ps (typical) of the block and the LEF equal to run
+17's, and the hand-off wrote its manifest of 21 files for run 21. Commit 0772aba makes ``1g2-checks`` build the
+grade's hand-off first: at 0772aba, in that folder with the grade's hand-off and its work folder removed, ``make
+1g2-checks G12_RUN=21`` wrote the hand-off of run 21 and then passed all 7 steps. The whole ``make signoff-1g2`` was
+not run again at 0772aba.
+
+At the same commit, in a clean worktree on the results of runs 15 to 17 (their final DEFs equal byte for byte to
+those that the grade's release run rebuilt from the empty folder), ``make signoff`` proved both ECO netlists equal to
+their patched RTL, signed off the three released levels side by side at 4 cores each, passed the project's checks
+on run 17 (7 of 7 steps) and wrote run 17's hand-off, and ended with exit 0 after 123 minutes::
+
+    SIGNOFF PASS dce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS dce_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Each run's record check passed 17 of 17 items against ``runs/signoff.csv``.
+
 
 Not checked here
 ----------------

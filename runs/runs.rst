@@ -286,8 +286,9 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - 8,837
    * - `21 <21-grade.rst>`_
      - ``make 1g2`` at b037584, ``signoff run signoff/dce_1g2.toml --only gatesim,rtl,equiv`` and ``--record``
-       with the figures' checks, then the whole ``signoff run signoff/dce_1g2.toml`` at 45fee07
-     - GDS, record, ``SIGNOFF PASS`` (not a release run), checks, hand-off
+       with the figures' checks, then the whole ``signoff run signoff/dce_1g2.toml`` at 45fee07, then ``make
+       signoff-1g2 G12_SIGNOFF_ARGS=--release`` at 187fade from an empty build folder
+     - GDS, record, ``SIGNOFF PASS`` with ``--release`` (release 1.4), checks, hand-off
      - +14.7
      - 0
      - +12.8
