@@ -532,6 +532,17 @@ cafa6e9.
        release 1.3 is locked for the grade and stays as it is, so the race is listed and not fixed here.
      - sign-off ``gatesim`` item ``final/test=reset_phases`` on each routed netlist of the grade
      - open
+   * - DR-47
+     - A first form of release 1.5's change let ``start_pending`` decay at the state reset on the idle view, as it does
+       outside the reset. Where an engine's earlier run ends at P2 to P3, the synchronizer still holds its busy at
+       P4, the count decays on that stale view while the enable set at P3 has started the engine again, and a map
+       write at P5 after a pulse across no edge is taken. The formal APB check found it with a monitor that accepts a
+       busy view only from the second edge after the enable's rise.
+     - medium
+     - The first edge of the state reset keeps the count with its enable alone (``start_pending & enable``), whatever
+       the idle view shows, and the later edges of a longer pulse clear it.
+     - formal task ``apb_refusal_eco`` (``tests/formal``); bench run ``reset_start``
+     - fixed in release 1.5's patch
 
 For the review of the 1.2 GHz grade we read its plan, the deficit record of run 17, both pairs of constraints, the
 grade's sign-off configuration beside those of dce and ``dce_eco2``, ``1g2.mk``, ``flow/config_1g2.mk``,

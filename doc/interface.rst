@@ -577,14 +577,43 @@ from the defaults that later reads return. In Release 1.2 the refusal came from 
 setup phase ended at P3 completed without an error and the reset at P4 dropped it (review case DR-23). From Release
 1.3 that write is refused.
 
-The enables are 0 from P4, and an engine that was enabled before the reset counts as busy until ``STATUS`` shows it
-idle, at least two ``pclk`` edges after the core has stopped it. Until then a write to ``DEVICE``, ``SLOT_BASE`` or a
-map is refused with ``apb_pslverr``, in the first cycle after the reset too. The bring-up sequence, which polls
-``STATUS`` before it writes them, never meets that refusal. A write that sets an enable with its setup phase at P2
-starts the engine for one ``pclk`` period before the reset clears the enable. After a pulse of no edge, a write to
-``DEVICE``, ``SLOT_BASE`` or a map at P5 can then be taken while ``STATUS`` still shows that engine busy. The engine
-loaded its copy of the configuration when it started, so that copy and the register differ until the engine is enabled
-again.
+The enables are 0 from P4. A write to ``DEVICE``, ``SLOT_BASE`` or a map completes without ``apb_pslverr`` exactly
+when it takes effect, and it takes effect only while ``STATUS`` shows its engine idle and the enables that it depends
+on are clear. This holds for every pulse length and every phase of a ``CTRL`` write around the pulse:
+
+- an engine that was enabled before the reset counts as busy until ``STATUS`` shows it idle, at least two ``pclk``
+  edges after the core has stopped it, so the write is refused until then, in the first cycle after the reset too.
+  With all three engines enabled and no traffic, ``STATUS`` shows them idle from P8, so a ``DEVICE`` write at P(m+5)
+  is refused for m = 0 to 2 and taken for m = 3 (review case DR-31);
+- a ``CTRL`` write whose setup phase ends at P2 sets the enable at P3, and the reset clears it at P4. The engine runs
+  for that one ``pclk`` period, and it counts as busy from P3 until ``STATUS`` has shown it busy and then idle again.
+  The first edge of the state reset keeps that count whatever ``STATUS`` shows, because ``STATUS`` follows the core
+  two ``pclk`` edges late. It does not show the start until P6 and may show the end of an earlier run before that;
+- a ``CTRL`` write whose setup phase ends at P3 to P(m+4) is refused, so no engine starts and the rules above decide
+  alone.
+
+The core reports an enable as busy within four ``clk`` cycles of the ``pclk`` edge that sets it (3.6 ns at 909 ps,
+3.3 ns at 833 ps), within one ``pclk`` period. From P5 of a pulse across one edge or more, ``STATUS`` already shows
+every engine that the enables started, and the state reset clears the count. After a pulse across no edge the count
+is kept at P4 and ends once ``STATUS`` has shown the engine busy. A count left with an arbitrary value by power-up or
+scan ends the same way, because P4 keeps it only with its enable set, and the core reports such an enable as busy. The bring-up sequence, which polls ``STATUS`` before it writes the maps, never meets the
+refusal. In Release 1.4 and earlier the reset cleared the count at P4, so after a pulse across no edge a write to
+``DEVICE``, ``SLOT_BASE`` or a map at P5 was taken while ``STATUS`` still showed the engine busy, and the engine's copy
+of the configuration and the register differed until it was enabled again (review case DR-33). From Release 1.5 that
+write is refused.
+
+.. list-table:: A write to ``DEVICE`` whose setup phase ends at P(m+5) or later, with every engine stopped before
+   the reset and a ``CTRL`` write that sets ``CTRL[0]``
+   :header-rows: 1
+
+   * - ``CTRL`` write's setup phase ends at
+     - ``DEVICE`` write
+   * - P1 or earlier
+     - refused until ``STATUS`` shows dispatch idle after the enable's fall at P4
+   * - P2
+     - refused until ``STATUS`` shows dispatch idle, at P7 or later
+   * - P3 to P(m+4)
+     - the ``CTRL`` write is refused, and the ``DEVICE`` write is taken at P(m+5)
 
 Each reset is also passed into the other domain as a notice that stays asserted until its echo has come back. A reset
 pulse shorter than a period of the other clock, even one that resets its own domain at a single edge, is therefore

@@ -1,5 +1,8 @@
 // APB register file beside a reference copy that takes the complement of one chosen write's data.
-module apb_write_miter (
+module apb_write_miter #(
+    parameter bit CHECK_REFUSAL  = 1'b0,          // busy refusal of the maps instead of the write outcome
+    parameter int CORE_BUSY_EDGE = 0              // edge after an enable's rise with idle_async low, 0 for free
+) (
     input  logic        pclk,
     input  logic        reset_in_n,               // presetn at the rising edge
     input  logic        reset_pulse,              // presetn fell and rose again since the edge before
@@ -65,6 +68,15 @@ module apb_write_miter (
     logic [31:0]   field_mask;
     logic [31:0]   register_value;
     logic [31:0]   reference_value;
+    logic [2:0]    enable_before;
+    logic [2:0]    started_unseen;
+    logic [2:0]    unseen_carried;
+    logic [2:0]    check_engines;
+    logic          allowed;
+    logic          check_allowed;
+    logic          taken;
+    logic [2:0]    rose_before;
+    logic [2:0]    fresh;
 
     initial begin
         start_count = 3'd0;
@@ -72,6 +84,7 @@ module apb_write_miter (
         chosen_access = 1'b0;
         chosen_before = 1'b0;
         checking = 1'b0;
+        unseen_carried = 3'b000;
     end
 
     // RESET
@@ -140,6 +153,56 @@ module apb_write_miter (
         end
     end
 
+    // ENGINES
+    // An engine is started unseen from the edge at which its enable rises until STATUS has shown it busy.
+    // The monitor starts clear when the start is over and no reset clears it.
+    always_ff @(posedge pclk) begin
+        enable_before <= enable;
+        if (start_count != 3'd4) begin
+            unseen_carried <= 3'b000;
+        end else begin
+            unseen_carried <= started_unseen & (u_regs.idle_view | fresh);
+        end
+    end
+
+    assign started_unseen = (enable & ~enable_before) | unseen_carried;
+
+    // STATUS reflects idle_async sampled after the rise only from two edges after it.
+    always_ff @(posedge pclk) rose_before <= enable & ~enable_before;
+    assign fresh = (enable & ~enable_before) | rose_before;
+
+    // The core sees an enable and reports busy within four clk cycles (3.6 ns at 909 ps), so idle_async is
+    // low by the first pclk edge after the one that set the enable, and it stays low while the enable is
+    // high. A later edge is kept as a weaker model to show what the assumption carries.
+    always_comb begin
+        if (CORE_BUSY_EDGE == 1) begin
+            assume ((enable & idle_async) == 3'b000);
+        end else if (CORE_BUSY_EDGE == 2) begin
+            assume ((enable_before & idle_async) == 3'b000);
+        end
+    end
+
+    // The engines whose enables and idle state a write depends on. DEVICE depends on all three, SLOT_BASE on
+    // receive and the maps on dispatch.
+    always_comb begin
+        check_engines = 3'b000;
+        if (word == WORD_DEVICE) begin
+            check_engines = 3'b111;
+        end else if (word == WORD_SLOT_BASE) begin
+            check_engines = 3'b010;
+        end else if (word[9:3] == WORD_EXPERT_MAP) begin
+            check_engines = 3'b001;
+        end
+    end
+
+    assign allowed = ((enable | ~u_regs.idle_view | started_unseen) & check_engines) == 3'b000;
+
+    always_ff @(posedge pclk) begin
+        if (chosen_setup) begin
+            check_allowed <= allowed;
+        end
+    end
+
     // REGISTER FILES
     // The register file of Release 1.2 has no reset_ready_n port, and .* leaves that signal unconnected there.
     dce_apb_regs u_regs (.*);
@@ -201,11 +264,18 @@ module apb_write_miter (
 
     // WRITE OUTCOME
     // At the edge that ends the access phase the write completes without apb_pslverr exactly when each
-    // copy's register then holds the data that copy was given.
+    // copy's register then holds the data that copy was given. A write to DEVICE, SLOT_BASE or a map takes
+    // effect only if, in its setup phase, STATUS showed its engines idle, none of them was started unseen and
+    // their enables were clear.
+    assign taken = (register_value == (check_data & field_mask)) && (reference_value == (~check_data & field_mask));
+
     always_comb begin
         if (checking) begin
-            assert (check_completed == ((register_value == (check_data & field_mask))
-                                        && (reference_value == (~check_data & field_mask))));
+            if (CHECK_REFUSAL) begin
+                assert (!taken || check_allowed);
+            end else begin
+                assert (check_completed == taken);
+            end
         end
     end
 

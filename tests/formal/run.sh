@@ -47,12 +47,51 @@ if ! grep -q reset_ready_n "$DCE_ECO2_RTL/rtl/dce_apb_regs.sv" 2>/dev/null; then
 fi
 export DCE_ECO2_RTL
 
+# The busy check of Release 1.5 reads the RTL with eco/busy_rtl.patch applied after the two above. Without
+# DCE_ECO3_RTL a third fresh copy is patched here.
+if [ -z "${DCE_ECO3_RTL:-}" ]; then
+    DCE_ECO3_RTL=$build/eco3-rtl
+    rm -rf "$DCE_ECO3_RTL"
+    mkdir -p "$DCE_ECO3_RTL"
+    cp -r ../../rtl "$DCE_ECO3_RTL"/
+    : > "$build/eco3-rtl.log"
+    for patch in rtl.patch apb_rtl.patch busy_rtl.patch; do
+        if ! patch -d "$DCE_ECO3_RTL" -p1 --forward --no-backup-if-mismatch < ../../eco/$patch >> "$build/eco3-rtl.log" 2>&1; then
+            cat "$build/eco3-rtl.log"
+            echo "formal: eco/$patch does not apply to rtl/"
+            exit 1
+        fi
+    done
+fi
+if ! grep -q "start_pending & enable;" "$DCE_ECO3_RTL/rtl/dce_apb_regs.sv" 2>/dev/null; then
+    echo "formal: no RTL with eco/busy_rtl.patch in $DCE_ECO3_RTL"
+    exit 1
+fi
+export DCE_ECO3_RTL
+
+# The first form of Release 1.5's change, which let the count decay on the idle view at the reset (review case
+# DR-47), is that copy with tests/cases/fault_busy_decay.patch applied.
+DCE_DECAY_RTL=$build/decay-rtl
+rm -rf "$DCE_DECAY_RTL"
+mkdir -p "$DCE_DECAY_RTL"
+cp -r "$DCE_ECO3_RTL/rtl" "$DCE_DECAY_RTL"/
+if ! ../../scripts/apply_fault.sh ../cases/fault_busy_decay.patch "$DCE_DECAY_RTL" > "$build/decay-rtl.log" 2>&1; then
+    cat "$build/decay-rtl.log"
+    echo "formal: tests/cases/fault_busy_decay.patch does not apply"
+    exit 1
+fi
+export DCE_DECAY_RTL
+
 # TASKS
 # A proof must pass. A bad mutant and the known short-reset cases of the released RTL must fail with a trace.
 tasks="inflight:pass inflight_bad:fail pending:pass pending_bad:fail pending_short:fail pending_short_eco:pass pending_short_released:fail"
 
-# The APB write check must fail on the register file of Release 1.2 (review case DR-23) and hold on that of Release 1.3.
-apb_tasks="apb_write_released:fail apb_write_eco:pass"
+# The APB write check must fail on the register file of Release 1.2 (review case DR-23) and hold on those of
+# Releases 1.3 and 1.5. The busy refusal of the maps must fail on Release 1.4 (review case DR-33), hold on
+# Release 1.5, and fail there with the core's report one edge late or free, and on the first form of the change.
+apb_tasks="apb_write_released:fail apb_write_eco:pass apb_write_busy_eco:pass"
+apb_tasks="$apb_tasks apb_refusal_released:fail apb_refusal_eco:pass apb_refusal_late_core:fail apb_refusal_free_core:fail"
+apb_tasks="$apb_tasks apb_refusal_decay:fail"
 total=$(echo $tasks $apb_tasks | wc -w)
 
 failures=0
