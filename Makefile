@@ -352,6 +352,7 @@ clean-flow:
 include eco.mk
 include eco2.mk
 include 1g2.mk
+include eco3.mk
 
 # PROTOCOL MODELS
 # Outside CI: the Murphi models of the receive protocol and the combine pipeline.

@@ -583,8 +583,9 @@ on are clear. This holds for every pulse length and every phase of a ``CTRL`` wr
 
 - an engine that was enabled before the reset counts as busy until ``STATUS`` shows it idle, at least two ``pclk``
   edges after the core has stopped it, so the write is refused until then, in the first cycle after the reset too.
-  With all three engines enabled and no traffic, ``STATUS`` shows them idle from P8, so a ``DEVICE`` write at P(m+5)
-  is refused for m = 0 to 2 and taken for m = 3 (review case DR-31);
+  With all three engines enabled and no traffic, ``STATUS`` shows them idle from P7 or from P8, depending on the
+  phase of ``clk`` against ``pclk``. A ``DEVICE`` write at P(m+5) is therefore refused for m = 0 and 1, taken for
+  m = 3, and for m = 2 either refused or taken, as ``apb_pslverr`` tells (review case DR-31);
 - a ``CTRL`` write whose setup phase ends at P2 sets the enable at P3, and the reset clears it at P4. The engine runs
   for that one ``pclk`` period, and it counts as busy from P3 until ``STATUS`` has shown it busy and then idle again.
   The first edge of the state reset keeps that count whatever ``STATUS`` shows, because ``STATUS`` follows the core

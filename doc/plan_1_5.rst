@@ -80,11 +80,12 @@ in both modes through the new gates, at each part's period, from the final datab
 Checks
 ------
 
-- The bench gets two runs, ``reset_start`` (the DR-33 sequence and its neighbours: ``CTRL`` writes at P1 to P4, map
-  writes at P4 to P7, pulses across 0, 1 and 6 edges, both engines) and ``reset_busy`` (DR-31). ``reset_start``
-  must fail on release 1.4's RTL and pass on release 1.5's. The bench also sets ``rst_n`` away from the ``clk``
-  edge in ``reset_phases`` to remove the race of DR-46.
-- The fault ``busy_reset`` restores the clearing reset and must fail ``reset_start``, beside the eleven faults of
+- The bench gets two sets of cases, ``reset_start`` (the DR-33 sequence and its neighbours: ``CTRL`` writes at P1 to
+  P4, map writes from P4 until taken, pulses across 0, 1 and 6 edges, both engines) and ``reset_busy`` (DR-31). The
+  bench already has the twelve runs that sign-off allows, so both run within ``apb_reset``. ``reset_start`` must
+  fail on release 1.4's RTL and pass on release 1.5's. The bench also sets ``rst_n`` away from the ``clk`` edge in
+  ``reset_phases`` to remove the race of DR-46.
+- The fault ``busy_reset`` restores the clearing reset and must fail ``apb_reset``, beside the eleven faults of
   each part.
 - The formal APB check proves the old property on release 1.5 and the new refusal against a monitor of started
   engines that no reset clears, under the core's four-cycle report.

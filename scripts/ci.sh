@@ -8,7 +8,7 @@ equivalence_check=${EQUIVALENCE_CHECK:?set by checks.mk}
 flow=$root/build/ci-flow
 results=$flow/results/asap7/dce/base
 logs=$root/build/ci-logs
-steps=(sources function eco eco2 grade model formal place def equivalence early floorplan xcheck scan_shift grade_place grade_early)
+steps=(sources function eco eco2 grade eco3 grade_eco model formal place def equivalence early floorplan xcheck scan_shift grade_place grade_early)
 
 mkdir -p "$logs"
 rm -f "$logs"/*.status "$logs"/*.log
@@ -26,8 +26,9 @@ signoff_run() {
 export -f signoff_run
 
 # PATCHED SOURCES
-# The release 1.3 copy serves the ECO's checks and the grade's, so it is made once before they start side by side.
-step sources - 600 "$make_command" --no-print-directory eco2-sources 1g2-sources
+# The release 1.3 copy serves the ECO's checks and the grade's, and the release 1.5 copy both ECOs of that release, so
+# each is made once before they start side by side.
+step sources - 600 "$make_command" --no-print-directory eco2-sources 1g2-sources eco3-sources 1g2-eco-sources
 
 # FUNCTION AND MODEL
 step function - 5400 bash -c 'signoff_run "$@"' - signoff/dce.toml --only lock,design,bench,mutants,coverage \
@@ -40,6 +41,10 @@ step eco2 sources 1800 bash -c '"$1" --no-print-directory eco2-sources && signof
     --out build/ci-eco2-signoff' - "$make_command" &
 step grade sources 1800 bash -c '"$1" --no-print-directory 1g2-sources && signoff_run signoff/dce_1g2.toml --only lock,design,bench \
     --out build/ci-1g2-signoff' - "$make_command" &
+step eco3 sources 1800 bash -c 'signoff_run "$@"' - signoff/dce_eco3.toml --only lock,design,bench \
+    --out build/ci-eco3-signoff &
+step grade_eco sources 1800 bash -c 'signoff_run "$@"' - signoff/dce_1g2_eco.toml --only lock,design,bench \
+    --out build/ci-1g2eco-signoff &
 step model - 300 python3 model/test_model.py &
 step formal - 2400 env DCE_FORMAL_BUILD="$root/build/ci-formal" tests/formal/run.sh &
 
