@@ -10,7 +10,9 @@ by cycle in a simulation of the synchronizer. DR-31 to DR-36 came from one revie
 worked a write and a read at every ``pclk`` edge offset through it for pulses across 0, 1 and 6 edges, in a
 simulation of the synchronizer and register file and of the whole block. DR-37 to DR-45 came from one review of
 the 1.2 GHz grade (level ``dce_1g2``) against the interface and the grade's locked limits, which the notes after
-the table describe. DR-46 came from a gate-level run of the grade's sign-off. Each row is a fault shown with a concrete
+the table describe. DR-46 came from a gate-level run of the grade's sign-off. DR-47 came from the formal APB check of
+release 1.5's first patch, and DR-48 to DR-51 from one review of release 1.5's patch, interface change, bench patch
+and ECO plan, with whole-block simulations at both core periods. Each row is a fault shown with a concrete
 case. The fixes are specified in "Interface of the dispatch and combine engine" and in the
 plan. A test is named only where its check exists in the testbench, a model or a script today, or for DR-19 to DR-22
 in the ECO's patch of the testbench. The measured figures come from ``python3 scripts/check_latency.py`` at commit
@@ -364,14 +366,17 @@ cafa6e9.
      - specified
    * - DR-33
      - After a pulse of no edge, a ``CTRL`` write that sets an enable with its setup phase at P2 starts the engine for
-       one ``pclk`` period, the state reset clears ``start_pending`` at P4, and a ``DEVICE`` write at P5 is taken while
-       ``STATUS`` still shows the engine busy. The engine's configuration copy and the register then differ until it
-       is enabled again. The case predates release 1.3.
+       one ``pclk`` period, the state reset clears ``start_pending`` at P4, and a ``DEVICE`` write at P5 is taken
+       before ``STATUS`` has shown the engine busy. The engine's configuration copy and the register then differ until
+       it is enabled again. The case predates release 1.3.
      - low
-     - None in the RTL, since release 1.3 is to change the refusal alone. Letting ``start_pending`` decay at the
-       reset instead of clearing it would refuse that write. The interface states the case.
-     - not covered by a bench run; a simulation of the whole block showed it
-     - specified
+     - Release 1.5: the first edge of the state reset keeps ``start_pending`` while the enable is set
+       (``eco/busy_rtl.patch``), by ECO on runs 17 and 21 (runs 22 and 23). The interface states the rule for every
+       pulse and ``CTRL`` phase.
+     - bench run ``apb_reset`` with release 1.5's patches (its ``reset_start`` cases fail on release 1.4's RTL at
+       both core periods and pass on release 1.5's), fault ``busy_reset``, formal task ``apb_refusal_released``
+       (fails) and ``apb_refusal_eco`` (proven)
+     - fixed in release 1.5
    * - DR-34
      - Wording: "every write that would not take effect gets ``apb_pslverr``" contradicts the rule that a write to a
        read-only register completes without an error.
@@ -528,10 +533,12 @@ cafa6e9.
        sign-off's gate-level run, although the netlist clears the valids at edge 3 as the RTL does (trace in
        ``runs/19-grade.rst``). On the RTL and the synthesized netlist the block ran first.
      - medium
-     - The bench must set the reset off the clock edge, or count from the first edge after the fall. The bench of
-       release 1.3 is locked for the grade and stays as it is, so the race is listed and not fixed here.
-     - sign-off ``gatesim`` item ``final/test=reset_phases`` on each routed netlist of the grade
-     - open
+     - Release 1.5's bench patch changes both resets 0.3 of a ``clk`` period after the edge in ``scan_then_reset``,
+       and the counting block updates its count after the edge, so every check reads the same count. The released
+       levels keep the bench of release 1.3 and the race.
+     - run 19 rebuilt from commit 5f46e2f: sign-off's ``gatesim`` item ``final/test=reset_phases`` fails with
+       release 1.3's bench (4 of 4 starts) and passes with release 1.5's (4 of 4); ``gatesim`` of runs 22 and 23
+     - fixed for levels ``dce_eco3`` and ``dce_1g2_eco``; open for the released levels
    * - DR-47
      - A first form of release 1.5's change let ``start_pending`` decay at the state reset on the idle view, as it does
        outside the reset. Where an engine's earlier run ends at P2 to P3, the synchronizer still holds its busy at
@@ -540,9 +547,56 @@ cafa6e9.
        busy view only from the second edge after the enable's rise.
      - medium
      - The first edge of the state reset keeps the count with its enable alone (``start_pending & enable``), whatever
-       the idle view shows, and the later edges of a longer pulse clear it.
-     - formal task ``apb_refusal_eco`` (``tests/formal``); bench run ``reset_start``
-     - fixed in release 1.5's patch
+       the idle view shows, and the later edges of a longer pulse clear it. The first bench patch never put a stale
+       busy in the synchronizer, since each case waits for ``STATUS`` at 0x7, so the bench gets a case with an
+       earlier run ending near P2 and the fault ``busy_decay`` restores the first form.
+     - formal task ``apb_refusal_decay`` (fails on the first form) and ``apb_refusal_eco`` (proven); bench run
+       ``apb_reset`` and fault ``busy_decay``
+     - fixed in release 1.5
+   * - DR-48
+     - After power-up or scan the flops may hold ``start_pending[0]`` and ``enable[0]`` at 1. If ``clk`` is stopped
+       while a ``presetn`` pulse across no edge is applied, P4 keeps the count, no core reports the engine busy, and
+       a ``rst_n`` pulse shorter than a ``pclk`` period after ``clk`` starts is not seen in ``STATUS``. Every
+       ``DEVICE`` write is then refused (20 tries in a whole-block simulation) while ``STATUS`` reads 0x7, until an
+       engine is enabled. Release 1.4 took the write at once.
+     - low
+     - The interface asks for ``clk`` to run while ``presetn`` is applied after power-up and scan, or for ``presetn``
+       to span a ``pclk`` edge, after which P5 clears the count. An RTL fix would keep the count only after a
+       ``CTRL`` write at the edge before, which costs a flop in the ECO.
+     - not covered by a bench run, which cannot set the flops' state; a simulation of the whole block showed it
+     - specified
+   * - DR-49
+     - The refusal after a pulse across one edge or more rests on the core reporting an enable within one ``pclk``
+       period (the count clears at P5 and the first write is decided at P6 on ``STATUS`` sampled at P4). The
+       constraints bound each crossing only to one core period, so 909 ps for the enable, four cycles of 909 ps and
+       909 ps for the report give about 5.5 ns in the worst case they allow.
+     - low
+     - None in the constraints. The routed crossings are short: at SS with parasitics the enable reaches the core's
+       synchronizer in 113 to 117 ps (run 17) and 122 to 146 ps (run 21), and the report reaches the ``pclk``
+       synchronizer in 84 to 102 ps and 86 to 102 ps, so the report arrives within about 3.9 and 3.6 ns.
+     - formal task ``apb_refusal_late_core`` shows the failure with a report one edge late; no check holds the
+       routed delays
+     - open
+   * - DR-50
+     - Wording of release 1.5's interface change: ``STATUS`` was said to show every started engine "from P5" and not
+       to show the start "until P6"; release 1.4's write at P5 was said to be taken "while ``STATUS`` still showed the
+       engine busy", though a read at P5 shows idle; the table's last row put the ``DEVICE`` write at P(m+5) where a
+       ``CTRL`` write at P(m+4) still holds the bus then; and the first-cycle table said the maps stay refused "until
+       ``STATUS`` shows the engines idle", though after a ``CTRL`` write at P2 a write at P5 is refused with
+       ``STATUS`` at 0x7.
+     - low
+     - The interface says "from P6" with its reason, "before ``STATUS`` had shown the engine busy", "or in the first
+       setup phase after the ``CTRL`` write", and refers the first-cycle table to the rules of "Resets".
+     - none needed
+     - specified
+   * - DR-51
+     - The goals on ``nets_rerouted`` are the estimate exactly (15 and 14), and the rerouted nets include the reset
+       nets of 58 and 62 loads in run 17 and an inverted reset tap of 46 loads in run 21. A neighbour's wire that the
+       detailed router moves would fail the goal.
+     - low
+     - None. The goals stay at the estimate, and a goal raised after a run must say from the report why.
+     - sign-off ``goals`` of ``dce_eco3`` and ``dce_1g2_eco``
+     - specified
 
 For the review of the 1.2 GHz grade we read its plan, the deficit record of run 17, both pairs of constraints, the
 grade's sign-off configuration beside those of dce and ``dce_eco2``, ``1g2.mk``, ``flow/config_1g2.mk``,
@@ -566,3 +620,22 @@ Run 18's flow report also shows the slot buffers' clocks 69 to 71 ps ahead of th
 that the plan keeps, which costs setup on the slot buffer writes. We ran no bench, synthesis, layout, sign-off or
 project check, so every figure of run 18 above is the flow's, and the estimates of DR-38 rest on run 17's power
 and the typical-only SRAM model.
+
+For the review of release 1.5 we read the RTL patch, the interface change, the bench patch, the plan, the ECO script,
+``eco3.mk``, both sign-off configurations and the fault patches, and the cones of ``start_pending`` in the routed
+netlists of runs 17 and 21. We simulated the whole block at 909 and 833 ps with a bench of our own on the RTL of
+releases 1.4 and 1.5 and on the first form of the change, ran the project's bench on all three, and ran the formal
+tasks ``apb_refusal_eco`` and ``apb_refusal_decay``. We did not run synthesis, the layout, gate-level simulation or
+sign-off.
+
+We found these sound:
+
+- the change itself: for pulses across 0, 1, 2 and 6 edges with a ``CTRL`` write at P0 to P4 and writes to
+  ``DEVICE``, ``SLOT_BASE`` and ``EXPERT_MAP0``, for merged pulses, ``rst_n`` with ``presetn``, an enable set and
+  cleared without a reset, the stale view and the dependencies between engines, no write was decided while its
+  engine was busy, and none stayed refused with ``clk`` running
+- ``IRQ_STATUS`` and ``IRQ_ENABLE``, which the change does not touch
+- the ECO script's logic, ``sp & (reset ? idle : enable)`` with the write term unchanged, which equals the RTL for
+  every input, since the write term holds the reset in every bit of both runs
+- the plan's estimate of 3 cells and 15 and 14 nets, with every idle view inverter keeping another load
+- DR-31 as the interface now words it, and the bench's count after the DR-46 fix

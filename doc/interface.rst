@@ -531,9 +531,10 @@ is discarded, or returned to its default, by the second pulse's state reset. In 
 reset from the third flop alone, so each reset had to span at least two rising edges (review case DR-19). From Release
 1.2 a pulse of any length is handled.
 
-After power-up and after scan, ``rst_n`` and ``presetn`` must each be asserted with ``scan_en`` at 0. Until E(m+5) the
-ports show whatever the flops held, so a ready or valid may be high at E1 to E3. A reset pulse that lies wholly inside
-a scan shift is lost.
+After power-up and after scan, ``rst_n`` and ``presetn`` must each be asserted with ``scan_en`` at 0, and ``clk`` must
+run while ``presetn`` is applied or ``presetn`` must span at least one ``pclk`` edge, so that no map refusal is left
+from the flops' state (review case DR-48). Until E(m+5) the ports show whatever the flops held, so a ready or valid
+may be high at E1 to E3. A reset pulse that lies wholly inside a scan shift is lost.
 
 The same table holds for ``presetn`` with the edges of ``pclk``, written P1, P2 and so on. All the APB side's
 registers take their defaults at every edge from P4 to P(m+4). ``apb_pready`` is always 1, and the synchronizer's
@@ -594,14 +595,16 @@ on are clear. This holds for every pulse length and every phase of a ``CTRL`` wr
   alone.
 
 The core reports an enable as busy within four ``clk`` cycles of the ``pclk`` edge that sets it (3.6 ns at 909 ps,
-3.3 ns at 833 ps), within one ``pclk`` period. From P5 of a pulse across one edge or more, ``STATUS`` already shows
-every engine that the enables started, and the state reset clears the count. After a pulse across no edge the count
-is kept at P4 and ends once ``STATUS`` has shown the engine busy. A count left with an arbitrary value by power-up or
-scan ends the same way, because P4 keeps it only with its enable set, and the core reports such an enable as busy. The bring-up sequence, which polls ``STATUS`` before it writes the maps, never meets the
-refusal. In Release 1.4 and earlier the reset cleared the count at P4, so after a pulse across no edge a write to
-``DEVICE``, ``SLOT_BASE`` or a map at P5 was taken while ``STATUS`` still showed the engine busy, and the engine's copy
-of the configuration and the register differed until it was enabled again (review case DR-33). From Release 1.5 that
-write is refused.
+3.3 ns at 833 ps), within one ``pclk`` period, so the synchronizer of ``STATUS`` samples that report at the next
+edge. For a pulse across one edge or more the state reset clears the count at P5, because the first write that it
+can decide has its setup phase end at P6, where ``STATUS`` shows every engine that the enables started. After a pulse
+across no edge the count is kept at P4 and ends once ``STATUS`` has shown the engine busy. A count left with an
+arbitrary value by power-up or scan ends the same way, because P4 keeps it only with its enable set, and the core
+reports such an enable as busy while ``clk`` runs. The bring-up sequence, which polls ``STATUS`` before it writes the
+maps, never meets the refusal. In Release 1.4 and earlier the reset cleared the count at P4, so after a pulse across
+no edge a write to ``DEVICE``, ``SLOT_BASE`` or a map at P5 was taken before ``STATUS`` had shown the engine busy,
+and the engine's copy of the configuration and the register differed until it was enabled again (review case DR-33).
+From Release 1.5 that write is refused.
 
 .. list-table:: A write to ``DEVICE`` whose setup phase ends at P(m+5) or later, with every engine stopped before
    the reset and a ``CTRL`` write that sets ``CTRL[0]``
@@ -614,7 +617,8 @@ write is refused.
    * - P2
      - refused until ``STATUS`` shows dispatch idle, at P7 or later
    * - P3 to P(m+4)
-     - the ``CTRL`` write is refused, and the ``DEVICE`` write is taken at P(m+5)
+     - the ``CTRL`` write is refused, and the ``DEVICE`` write is taken at P(m+5), or in the first setup phase after
+       the ``CTRL`` write where that ends later
 
 Each reset is also passed into the other domain as a notice that stays asserted until its echo has come back. A reset
 pulse shorter than a period of the other clock, even one that resets its own domain at a single edge, is therefore
@@ -683,7 +687,8 @@ synchronizer, and a data port is not refused by the APB reset itself.
      - served as usual from the kept registers. ``IRQ_STATUS[2]`` records the core reset. ``STATUS`` follows the
        core about two ``pclk`` edges late and may miss a core reset shorter than a ``pclk`` period
      - a read returns the defaults, apart from ``STATUS``. A write is not refused for the reset, but ``DEVICE``,
-       ``SLOT_BASE`` and the maps stay refused until ``STATUS`` shows the engines idle
+       ``SLOT_BASE`` and the maps follow the refusal rules of "Resets", which also cover an engine started just
+       before the reset
 
 After a core reset the readies stay low beyond E(m+5), since every engine stays stopped until software clears and sets
 its enable. The peers restart their rounds first, so that both ends of the exchange start from buffer 0.

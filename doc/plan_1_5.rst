@@ -31,7 +31,9 @@ the reset it decays on ``STATUS`` as before. At the later edges of a longer puls
 count clears. That is safe because the core reports an enable as busy within four ``clk`` cycles (3.6 ns at 909 ps,
 3.3 ns at 833 ps) of the ``pclk`` edge that sets it, within one ``pclk`` period of 5 ns, so from P6 on ``STATUS``
 shows every start of P3 or earlier. An arbitrary count after power-up or scan is kept at P4 only with its enable set,
-and the core then reports the engine busy, so the count never sticks.
+and the core then reports the engine busy while ``clk`` runs, so the count ends. With ``clk`` stopped during a
+``presetn`` pulse across no edge it can stay and refuse map writes until an engine is enabled, so the interface asks
+for ``clk`` to run or for the pulse to span an edge (review case DR-48).
 
 ECO
 ---

@@ -189,8 +189,9 @@ foreach site $sites {
   # PATCHED LOGIC
   # Both pins take reset ? idle : enable, an OAI22 of the inverted reset and idle view with the reset and the
   # inverted enable, so the product is sp & idle out of reset and sp & enable in it.
-  set select [odb::dbInst_create $block $select_master "u_apb_regs.pending_select\[$bit\]"]
-  set select_net [odb::dbNet_create $block "u_apb_regs.pending_select\[$bit\]"]
+  # The names hold no brackets, which the parasitics' readers would take as a bus index.
+  set select [odb::dbInst_create $block $select_master "u_apb_regs.pending_select_$bit"]
+  set select_net [odb::dbNet_create $block "u_apb_regs.pending_select_$bit"]
   set idle_net [$idle_pin getNet]
   [$select findITerm A1] connect $state_tap
   [$select findITerm A2] connect $idle_n

@@ -247,3 +247,8 @@ fails = "bench:run/test=apb_reset"
 name = "busy_reset"
 build = "scripts/apply_fault.sh tests/cases/fault_busy_reset.patch build/eco3/src"
 fails = "bench:run/test=apb_reset"
+
+[[fault]]
+name = "busy_decay"
+build = "scripts/apply_fault.sh tests/cases/fault_busy_decay.patch build/eco3/src"
+fails = "bench:run/test=apb_reset"
