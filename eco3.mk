@@ -136,7 +136,7 @@ eco3-paths: $(ECO3_RESULTS)/6_final.gds scripts/eco_paths.tcl
 		for mode in func shift; do \
 			env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DEF_FILE=$(ECO3_RESULTS)/6_final.def \
 				SPEF_FILE=$(ECO3_RESULTS)/6_final.spef SDC_FILE=$(CONSTRAINTS)/$(SDC_PREFIX)$$mode.sdc \
-				ECO_CELLS='u_apb_regs.pending_select*' $(OPENROAD_VIEWER) -exit -no_init -threads 4 \
+				ECO_CELLS='u_apb_regs.pending_select_*' $(OPENROAD_VIEWER) -exit -no_init -threads 4 \
 				scripts/eco_paths.tcl > $(ECO3_PATHS)/$${corner}_$$mode.log 2>&1 || exit 1; \
 			grep -q "^ECO PATHS DONE" $(ECO3_PATHS)/$${corner}_$$mode.log || exit 1; \
 			sed -n "s/^ECO PATH /$$mode /p" $(ECO3_PATHS)/$${corner}_$$mode.log; \

@@ -189,9 +189,10 @@ foreach site $sites {
   # PATCHED LOGIC
   # Both pins take reset ? idle : enable, an OAI22 of the inverted reset and idle view with the reset and the
   # inverted enable, so the product is sp & idle out of reset and sp & enable in it.
-  # The names hold no brackets, which the parasitics' readers would take as a bus index.
+  # The names hold no brackets, which the parasitics' readers would take as a bus index, and the net is named apart
+  # from the cell for the netlist readers.
   set select [odb::dbInst_create $block $select_master "u_apb_regs.pending_select_$bit"]
-  set select_net [odb::dbNet_create $block "u_apb_regs.pending_select_$bit"]
+  set select_net [odb::dbNet_create $block "u_apb_regs.pending_select_net_$bit"]
   set idle_net [$idle_pin getNet]
   [$select findITerm A1] connect $state_tap
   [$select findITerm A2] connect $idle_n
