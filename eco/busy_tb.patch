@@ -94,7 +94,7 @@
          rst_n = 1'b0;
          presetn = 1'b0;
          edges_since_fall = 0;
-@@ -2404,6 +2417,231 @@
+@@ -2404,6 +2417,310 @@
          end
      endtask
  
@@ -104,10 +104,17 @@
 +    // parity around it, and the register is read back at the end. The engine counts as busy from the edge after
 +    // its enable rises until STATUS has shown it busy and then idle. STATUS shows the start at the third edge after
 +    // the enable rises, since the core reports it within one pclk period and the synchronizer adds two edges.
++    // With a chunk end of 0 ns or more, dispatch instead holds a whole chunk behind dispatch-out when the case
++    // begins, a CTRL write two edges before the start clears its enable, and dispatch-out takes the chunk from
++    // that long after P0. An earlier run that ends between P2 and P3 leaves its busy in the synchronizer of
++    // STATUS at P4, so STATUS may show dispatch busy before the start, and the write still waits until STATUS
++    // has shown the start.
 +    task automatic reset_start_case(int control_edge, int edges, logic [2:0] engine, logic [11:0] address,
 +                                    logic [31:0] value, logic [31:0] default_value, int write_edge,
-+                                    output bit taken, output string outcome);
++                                    output bit taken, output string outcome, input real chunk_end = -1.0);
 +        logic [2:0] watched;
++        logic [31:0] maps [8];
++        int         control_step;
 +        int         first;
 +        int         last_edge;
 +        int         status_edge;
@@ -122,11 +129,37 @@
 +
 +        // every engine stopped, then the schedule
 +        wait_register(STATUS, 32'h7, 32'h7, 40);
++        // A round takes two chunks at most, so a core reset with the engines stopped gives dispatch a new round
++        // before the chunk. Experts 0 to 3 are on device 0, a peer, so the chunk leaves nothing for receive-in.
++        if (chunk_end >= 0.0) begin
++            @(posedge clk);
++            #(0.3 * period_ns);
++            rst_n = 1'b0;
++            reset_window = 1'b1;
++            edges_since_fall = 0;
++            wait_clk(6);
++            #(0.3 * period_ns);
++            rst_n = 1'b1;
++            reset_window = 1'b0;
++            clear_traffic();
++            wait_register(STATUS, 32'h7, 32'h7, 40);
++            identity_map(maps);
++            configure(32'h0000_0702, 24'hFAC688, maps);
++            write_register(CTRL, 32'h1);
++            wait_clk(12);
++            dsp_ready_percent = 0;
++            queue_chunk({5'd3, 5'd2, 5'd1, 5'd0}, 5'(random_main.below(32)));
++            wait_token_queue_empty();
++        end
 +        watched = (address == DEVICE) ? 3'b111 : engine;
 +        presetn_changes.delete();
 +        add_pulse(presetn_changes, 1.1, (edges == 0) ? 3.9 : 5.0 * edges + 3.9);
 +        first = apb_reset_model(last_edge);
 +        apb_steps.delete();
++        if (chunk_end >= 0.0) begin
++            apb_steps.push_back(apb_step(control_edge - 2, 1'b1, CTRL, 32'h0));
++        end
++        control_step = apb_steps.size();
 +        apb_steps.push_back(apb_step(control_edge, 1'b1, CTRL, {29'd0, engine}));
 +        status_edge = write_edge - 2;
 +        while (status_edge >= control_edge + 2) begin
@@ -144,14 +177,30 @@
 +            apb_steps.push_back(apb_step(status_edge, 1'b0, STATUS));
 +        end
 +        apb_steps.push_back(apb_step(status_edge, 1'b0, address));
-+        run_apb_schedule(status_edge + 1);
++
++        // Both branches wait for the same pclk edge, so dispatch-out takes the chunk from chunk_end after P0.
++        fork
++            run_apb_schedule(status_edge + 1);
++            if (chunk_end >= 0.0) begin
++                @(posedge pclk);
++                #(10.0 + 5.0 * (first - 1) + chunk_end);
++                dsp_ready_percent = 100;
++            end
++        join
 +
 +        // CTRL write refused for the reset alone
 +        name = $sformatf("CTRL write at P%0d and write of %h to %h at P%0d, %0d-edge presetn pulse",
 +                         control_edge - first + 1, value, address, write_edge - first + 1, edges);
++        if (chunk_end >= 0.0) begin
++            name = $sformatf("%s, chunk leaving %0.2f ns after P0", name, chunk_end);
++            if (apb_steps[0].error !== 1'b0) begin
++                fail($sformatf("%s: CTRL write at P%0d pslverr %b", name, control_edge - first - 1,
++                               apb_steps[0].error));
++            end
++        end
 +        started = !apb_refusing[control_edge];
-+        if (apb_steps[0].error !== apb_refusing[control_edge]) begin
-+            fail($sformatf("%s: CTRL write pslverr %b", name, apb_steps[0].error));
++        if (apb_steps[control_step].error !== apb_refusing[control_edge]) begin
++            fail($sformatf("%s: CTRL write pslverr %b", name, apb_steps[control_step].error));
 +        end
 +        start_edge = control_edge + 1;
 +
@@ -165,7 +214,8 @@
 +                trace = {trace, $sformatf(" %0h@P%0d", apb_steps[i].data[2:0],
 +                                          apb_steps[i].setup_edge - first + 1)};
 +                if (apb_steps[i].error !== 1'b0 || (apb_steps[i].data[2:0] | engine) != 3'b111
-+                    || (busy && (!started || apb_steps[i].setup_edge < start_edge + 3 || idle_edge != 0))
++                    || (busy && (!started || idle_edge != 0
++                                 || (apb_steps[i].setup_edge < start_edge + 3 && chunk_end < 0.0)))
 +                    || (!busy && started && apb_steps[i].setup_edge == start_edge + 3)) begin
 +                    fail($sformatf("%s: STATUS%s against the start of engine %b", name, trace, engine));
 +                end
@@ -266,6 +316,35 @@
 +        end
 +    endtask
 +
++    // DEVICE WRITE AFTER A STALE BUSY
++    // Dispatch holds a chunk when a CTRL write at P0 clears its enable, and dispatch-out takes the chunk one clk
++    // period later from case to case, so that the earlier run ends across P1 to P4. A CTRL write at P2 starts
++    // dispatch again before a presetn pulse across no edge.
++    task automatic run_reset_stale();
++        int          failures_before;
++        int          write_edge;
++        bit          taken;
++        string       outcome;
++        string       outcomes;
++        token_valid_percent = 100;
++        for (real chunk_end = 0.0; chunk_end < 20.0; chunk_end += period_ns) begin
++            failures_before = failures;
++            outcomes = "";
++            taken = 1'b0;
++            for (write_edge = 5; !taken && write_edge <= 14; write_edge++) begin
++                reset_start_case(2, 0, 3'b001, DEVICE, 32'h0000_3C05, 32'h0000_FF00, write_edge, taken, outcome,
++                                 chunk_end);
++                outcomes = {outcomes, "\n    ", outcome};
++            end
++            if (!taken) begin
++                fail($sformatf("DEVICE write never taken after a chunk leaving %0.2f ns after P0", chunk_end));
++            end
++            $display("DEVICE write after a chunk leaving %0.2f ns after P0 and a restart at P3: %s%s", chunk_end,
++                     (failures == failures_before) ? "passed" : "FAILED", outcomes);
++        end
++        wait_quiet_within(2000, "dispatch after the stale busy cases");
++    endtask
++
 +    // DEVICE WRITE AFTER A RESET OF RUNNING ENGINES
 +    // Every engine was enabled long before the reset, with no traffic. The enables fall at P4, and STATUS shows
 +    // every engine idle at P7 at the earliest and at P8 at the latest, depending on the phase of clk, so a
@@ -326,7 +405,7 @@
      // RESET CASES
      // A fall or rise just before an edge is taken at that edge, and one just after at the next. A rise inside the
      // first flop's recovery and removal window is taken either way, which this bench, without delays, gives by
-@@ -2853,6 +3091,7 @@
+@@ -2853,6 +3170,7 @@
          seed = 1;
          void'($value$plusargs("test=%s", test_name));
          void'($value$plusargs("seed=%d", seed));
@@ -334,13 +413,14 @@
          failures = 0;
          cycle = 0;
          random_main = new(64'(seed) * 64'd1_000_003 + 64'd11);
-@@ -2983,6 +3222,9 @@
+@@ -2983,6 +3301,10 @@
                  run_apb_reset();
                  stop_engines();
                  run_apb_reset_edges();
 +                stop_engines();
 +                run_reset_start();
 +                run_reset_busy();
++                run_reset_stale();
              end
              "registers": run_registers();
              "protocol": run_protocol();
