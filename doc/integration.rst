@@ -5,15 +5,23 @@ The chip carries four copies of ``dce``, one in each compute quadrant, with the 
 station. Every copy is the same hardened block, so one set of views serves all four. What the ports carry is
 specified in "Interface of the dispatch and combine engine".
 
+Release 1.5 replaces both released parts by one more ECO each: run 22 is run 17 with three gates added at the APB
+register file, and run 23 is run 21, the 1.2 GHz grade, with the same three gates ("ECO of release 1.5 on the 1.1 GHz
+part" and "on the 1.2 GHz grade" in ``runs/``). Each keeps its part's pins, outline, clock tree, the place of every
+other cell and its timing, so the views change only in the netlist, the layout and the parasitics. Take the views of
+run 22 from ``make eco3-handoff`` (``build/handoff-eco3``) and those of run 23 from ``make 1g2-eco-handoff``
+(``build/handoff-1g2eco``). The views check holds each LEF equal to that of the run it replaces. The rest of these
+notes holds for both.
+
 Release 1.3 is run 17. Run 16, the ECO of run 15 in release 1.2, lets a reset pulse of any length reset its domain
 whole, and run 17, the ECO of run 16, refuses every APB write that the APB reset would drop. Both keep run 15's pins,
 outline, clock tree and the place of every cell. Run 16 adds two cells at the core reset synchronizer and run 17 one
-gate at the APB register file ("ECO of release 1.2" and "ECO of release 1.3" in ``runs/``). Take the views of run 17,
-which ``make eco2-handoff`` writes into ``build/handoff-eco2``. The netlists and layouts of run 15 (``build/handoff``)
-and run 16 (``build/handoff-eco``) hold the faults of review cases DR-19 and DR-23 and must not be used. The tables
-below come from run 15 (``make`` at b44ed5d, then ``make signoff`` at af349c1) unless they name a later run. The
-hand-off reports of runs 16 and 17 give the same clock arrivals, scan chains and hold buffers as run 15's, and two
-and three more cells.
+gate at the APB register file ("ECO of release 1.2" and "ECO of release 1.3" in ``runs/``). Up to release 1.4, take
+the views of run 17, which ``make eco2-handoff`` writes into ``build/handoff-eco2``. The netlists and layouts of run
+15 (``build/handoff``) and run 16 (``build/handoff-eco``) hold the faults of review cases DR-19 and DR-23 and must not
+be used. The tables below come from run 15 (``make`` at b44ed5d, then ``make signoff`` at af349c1) unless they name a
+later run. The hand-off reports of runs 16 and 17 give the same clock arrivals, scan chains and hold buffers as run
+15's, and two and three more cells.
 
 Views
 -----
@@ -322,7 +330,13 @@ from buffer 0. After an APB reset alone the registers return to their defaults a
 software repeats steps 2 to 6.
 
 A map is changed by clearing its engine's enable, waiting for the engine's idle bit in ``STATUS``, writing the map and
-setting the enable again. A map write while its engine is enabled or busy is refused with ``apb_pslverr``.
+setting the enable again. A map write while its engine is enabled or busy is refused with ``apb_pslverr``. From
+release 1.5 this also holds for an engine that a ``CTRL`` write started just before an APB reset (review case
+DR-33). With release 1.4 and earlier, a write to ``DEVICE``, ``SLOT_BASE`` or a map in the first cycle after an APB
+pulse of no edge could be taken while such an engine ran, which the sequence above, polling ``STATUS`` first, never
+meets. After power-up and after scan, ``clk`` must run while ``presetn`` is asserted, or ``presetn`` must span at
+least one ``pclk`` edge, or a map refusal left in the flops can stay until an engine is enabled (DR-48). A power-on
+reset generator meets this.
 
 Scan
 ----

@@ -1,5 +1,102 @@
-Release 1.4 of the dispatch and combine engine
+Release 1.5 of the dispatch and combine engine
 ==============================================
+
+Release 1.5 fixes the refusal of the map registers after a ``presetn`` pulse on both released parts, by a scripted
+ECO on each routed database: run 22 replaces run 17 (the 1.1 GHz part, level ``dce_eco3``) and run 23 replaces run 21
+(the 1.2 GHz grade, level ``dce_1g2_eco``). After a pulse across no edge, a ``CTRL`` write whose setup phase ended at
+P2 started an engine for one ``pclk`` period, the state reset cleared the register file's pending start, and a write
+to ``DEVICE``, ``SLOT_BASE`` or a map at P5 was taken before ``STATUS`` had shown the engine busy, so the engine's copy
+of the configuration and the register could differ (review case DR-33). Both parts keep their outline, pins, clock
+tree and the place of every cell, and add three gates each. The released levels stay as they are: ``make``, ``make
+eco``, ``make eco2`` and ``make 1g2`` rebuild runs 15, 16, 17 and 21, and ``make signoff`` and ``make signoff-1g2``
+sign them off. Release 1.5 is prepared and not released: the release runs with ``--release`` from a clean checkout of
+the release commit have not been made.
+
+Changes from release 1.4
+------------------------
+
+- ``eco/busy_rtl.patch`` makes the first edge of the APB state reset keep ``start_pending`` while the engine's enable
+  is still set. The interface ("Interface of the dispatch and combine engine", Resets) states the rule for every
+  pulse length and every phase of a ``CTRL`` write: a write to ``DEVICE``, ``SLOT_BASE`` or a map completes without
+  ``apb_pslverr`` exactly when it takes effect, and it takes effect only while ``STATUS`` shows its engines idle and
+  their enables are clear. After power-up and scan ``clk`` must run while ``presetn`` is applied, or ``presetn`` must
+  span a ``pclk`` edge (DR-48).
+- ``flow/eco3.tcl`` adds one ``OAI22x1`` before each ``start_pending`` gate, so its product becomes ``sp & (reset ?
+  idle : enable)``. ``eco3.mk`` builds the sources, the reference netlist and both layouts (``make eco3``, ``make
+  1g2-eco``), with hand-off, checks, pictures and the timing through the new gates.
+- ``eco/busy_tb.patch`` adds to run ``apb_reset`` the DR-33 cases and their neighbours, DR-31's sequence and the
+  stale-view cases of DR-47, and removes the bench race of DR-46. The released levels keep release 1.3's bench.
+- ``signoff/dce_eco3.toml`` and ``signoff/dce_1g2_eco.toml`` include each part's locked limits, freeze the start's
+  ports, pins, pin order, outline, clock tree and placement (and M9 for the grade), hold the added, removed,
+  resized and moved cells and the rerouted nets to the estimate, and plant the eleven faults of the earlier levels
+  with ``busy_reset`` (DR-33) and ``busy_decay`` (DR-47).
+- The formal APB check proves the refusal on release 1.5 against a monitor of started engines that no reset clears,
+  and fails on release 1.4, on the first form of the change and on a late or free core.
+- One review of the patch, the interface change, the bench and the plan raised DR-48 to DR-51. CI also runs the
+  lock, design and bench checks of both new levels.
+
+Figures
+~~~~~~~
+
+.. list-table:: Runs 22 and 23 against the runs that they replace (sign-off ``--only frozen,parasitics,power,ir,slack``
+   at c71f3b8 and ``make eco3-paths``, ``make 1g2-eco-paths``)
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 22
+     - run 21
+     - run 23
+   * - cells added, removed, resized, moved
+     -
+     - 3, 0, 0, 0
+     -
+     - 3, 0, 0, 0
+   * - nets rerouted
+     -
+     - 15
+     -
+     - 14
+   * - setup slack at SS, ``func``
+     - +43.6 ps
+     - +43.6 ps
+     - +17.9 ps
+     - +17.9 ps
+   * - hold slack at FF
+     - +13.75 ps
+     - +13.75 ps
+     - +11.7 ps
+     - +11.7 ps
+   * - worst hold through the new gates at FF
+     -
+     - +38.0 ps
+     -
+     - +42.0 ps
+   * - power on the workload (estimate)
+     - 91.785 mW
+     - 91.785 mW
+     - 100.65 mW
+     - 100.65 mW
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- After power-up or scan, with ``clk`` stopped during a ``presetn`` pulse across no edge, a pending start can stay
+  and refuse map writes until an engine is enabled (DR-48). The interface asks for ``clk`` to run or for the pulse to
+  span an edge. No bench case covers it, since the bench cannot set the flops' state.
+- The refusal after a pulse across one edge or more rests on the core reporting an enable within one ``pclk``
+  period. The routed crossings give about 3.9 ns (run 22) and 3.6 ns (run 23) of the 5 ns, but no constraint or
+  check holds that budget (DR-49).
+- The stale-view cases of the bench cover dispatch and ``DEVICE`` alone, and the bench does not read ``STATUS`` at P4
+  to show that a case reached the stale view. The fault ``busy_decay`` fails in five cases at 909 ps and six at 833
+  ps. The formal task covers every register and engine.
+- The goals on the rerouted nets are the estimate exactly (DR-51).
+- The direct proof of each routed database against the patched RTL is inconclusive, as for the earlier ECOs, so
+  equivalence stands on the two steps (netlist against RTL, routed database against netlist).
+- The released levels keep release 1.3's bench and its race (DR-46).
+
+Release 1.4
+-----------
 
 Release 1.4 adds a 1.2 GHz grade of the ``dce`` block (level ``dce_1g2``) for the chip's faster bin. The grade is
 release 1.3's RTL, cycle for cycle the same, laid out again with ``clk`` at 833 ps, and takes release 1.3's place in
@@ -16,7 +113,7 @@ ends with exit 2 although sign-off passed: run ``make 1g2-handoff`` and ``make 1
 0772aba, where ``make 1g2-checks`` builds the hand-off itself.
 
 Changes from release 1.3
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The grade's limits are those of dce with the core clock and the longest ``set_max_delay`` at 833 ps and the SRAM
   power of the drop check at 3.3 mW a macro. Its constraints (``constraints/dce_1g2_func.sdc`` and
@@ -35,7 +132,7 @@ Changes from release 1.3
 - CI also runs the grade's lock, design and bench checks, its flow through placement and its early sign-off run.
 
 Contents
---------
+~~~~~~~~
 
 - RTL in ``rtl/``, the self-checking testbench in ``tb/``, the reference model and the protocol models in ``model/``,
   and the vectors and check benches in ``tests/``.
@@ -57,7 +154,7 @@ Contents
   the APB refusal fault, which that of release 1.3's ECO plants.
 
 Figures
--------
+~~~~~~~
 
 .. list-table:: The grade, run 21 (sign-off runs on run 21 at b037584 and ``make 1g2-checks``)
    :header-rows: 1
@@ -105,7 +202,7 @@ Figures
 Release 1.3's figures stand in its note (commit f110bb0) and in the README.
 
 Known weaknesses and estimates
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The bench of release 1.3 sets ``rst_n`` and clears its edge counter in the time step of a ``clk`` edge in its scan
   phase, so a gate-level run can count one edge early, as on run 19's netlist (DR-46). Run 21 passed. The bench is

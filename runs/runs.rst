@@ -295,3 +295,23 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - not recorded
      - 0
      - 8,862
+   * - `22 <22-eco.rst>`_
+     - ``make eco3`` at bb33d15, the ECO of release 1.5 on run 17's final database, then ``make signoff-eco3
+       ECO3_SIGNOFF_ARGS=--record``
+     - ECO, GDS, sign-off, checks, hand-off
+     - +41.4
+     - 0
+     - +14.1
+     - not run (incremental)
+     - 0
+     - 8,821
+   * - `23 <23-eco.rst>`_
+     - ``make 1g2-eco`` at bb33d15, the ECO of release 1.5 on run 21's final database, then ``make signoff-1g2-eco
+       G12_ECO_SIGNOFF_ARGS=--record``
+     - ECO, GDS, sign-off, checks, hand-off
+     - +14.7
+     - 0
+     - +12.7
+     - not run (incremental)
+     - 0
+     - 8,862

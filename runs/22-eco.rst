@@ -1,0 +1,147 @@
+ECO of release 1.5 on the 1.1 GHz part (run 22)
+================================================
+
+Run 22 is run 17's routed database with the fix of review case DR-33 put in by ``make eco3``. After a ``presetn``
+pulse across no edge, a ``CTRL`` write whose setup phase ended at P2 started an engine at P3, the state reset cleared
+``start_pending`` at P4, and a write to ``DEVICE``, ``SLOT_BASE`` or a map at P5 was taken before ``STATUS`` had shown
+the engine busy. ``eco/busy_rtl.patch`` makes the state reset keep ``start_pending`` while the engine's enable is
+still set (``start_pending & enable``). The plan is "Plan of release 1.5" in ``doc/``.
+
+In run 17 each ``start_pending`` flop is fed by one AND-OR gate (``AO32x1`` for bits 0 and 1, ``AO33x2`` for bit 2)
+whose product with the flop's feedback also takes the idle view through an inverter and the state reset from the
+fourth stage's buffer tree. ``flow/eco3.tcl`` finds each gate by those connections and stops on any other
+structure. It adds one ``OAI22x1`` for each bit, which makes ``reset ? idle : enable`` from the inverted reset, the
+idle view flop's QN, the reset net that the gate already takes and the enable flop's QN, and drives both the gate's
+reset pin and its idle pin. The write term of the gate is unchanged.
+
+Bench and formal failure before the fix
+---------------------------------------
+
+The bench patch of release 1.5 (``eco/busy_tb.patch``) adds three sets of cases to run ``test=apb_reset``, since the
+bench already has the twelve runs that sign-off allows. ``reset_start`` puts a ``CTRL`` write that sets an enable at
+P1 to P4 of ``presetn`` pulses across 0, 1 and 6 edges and then a write to an expert map, ``DEVICE`` or ``SLOT_BASE``
+at every edge from P4 until it is taken, reading ``STATUS`` at every other edge. ``reset_busy`` is DR-31's sequence
+for m = 0 to 3. ``reset_stale`` ends an earlier dispatch run at 0 to 20 ns after P0, clears the enable at P0, sets it
+again at P2 and writes ``DEVICE`` from P5, which puts a stale busy in the synchronizer at P4 (DR-47). The bench also
+changes both resets 0.3 of a ``clk`` period after the edge in ``reset_phases`` and counts edges after the edge
+(DR-46).
+
+With release 1.4's RTL (release 1.3's, in ``build/eco2/src``) and the new bench, through sign-off's bench check at
+909 ps, run ``test=apb_reset`` fails on the DR-33 case of each of the four targets and on nothing else::
+
+    ERROR in cycle 140665: CTRL write at P2 and write of 04050607 to 044 at P5, 0-edge presetn pulse: taken before STATUS had shown engine 001 busy, which it does from P6, STATUS 7@P7 7@P9 7@P11
+    ERROR in cycle 148420: CTRL write at P2 and write of 00003c05 to 010 at P5, 0-edge presetn pulse: taken before STATUS had shown engine 001 busy, which it does from P6, STATUS 7@P7 7@P9 7@P11
+    ERROR in cycle 156176: CTRL write at P2 and write of 00123456 to 020 at P5, 0-edge presetn pulse: taken before STATUS had shown engine 010 busy, which it does from P6, STATUS 7@P7 7@P9 7@P11
+    ERROR in cycle 163932: CTRL write at P2 and write of 0000c302 to 010 at P5, 0-edge presetn pulse: taken before STATUS had shown engine 010 busy, which it does from P6, STATUS 7@P7 7@P9 7@P11
+    BENCH FAIL
+
+That run took a design file and configuration of its own outside the repository (the sources of ``build/eco3/src``
+with ``rtl/`` from ``build/eco2/src``), with the bench of e5da84f, before the stale cases were added. At 833 ps it
+fails in the same four cases. With release 1.5's RTL every run passes (``signoff run signoff/dce_eco3.toml --only
+lock,design,bench`` at bb33d15, 16 of 16). The faults ``busy_reset`` (DR-33 restored) and ``busy_decay`` (the first
+form of the change, DR-47) fail ``apb_reset`` again in sign-off's ``faults`` check. The formal task
+``apb_refusal_released`` gives DR-33's counterexample on release 1.4, ``apb_refusal_decay`` DR-47's on the first
+form, and ``apb_refusal_eco`` proves with PDR that on release 1.5 a write to ``DEVICE``, ``SLOT_BASE`` or a map takes
+effect only while ``STATUS`` shows its engines idle, none was started unseen and their enables are clear, for
+``presetn`` pulses of any length, under a core that reports an enable busy within one ``pclk`` period
+(``tests/formal``).
+
+DR-46 at gate level
+~~~~~~~~~~~~~~~~~~~
+
+Run 19, the grade with register copies whose routed netlist failed sign-off's gate-level ``reset_phases`` on the
+bench's race, still rebuilds from committed files: ``make 1g2 NUM_CORES=4`` in a worktree of 5f46e2f, from an empty
+build folder, gave 11,368 registers (126 copies), 58,953 cells with 9,853 SLVT, +13.06 ps setup and +12.74 ps hold in
+the flow's report, as run 19's record has. Sign-off's ``bench`` and ``gatesim`` checks, with a design file whose one
+run is ``reset_phases``, then gave::
+
+    release 1.3's bench   fail final/test=reset_phases: fails from seed1, seed2, seed3, ones: BENCH FAIL
+                          ERROR in cycle 86962: valid high 4 edges into the core reset: dispatch 1, expert 1, combine 1
+    release 1.5's bench   pass synth/test=reset_phases: passes from seed1, seed2, seed3, ones
+                          pass final/test=reset_phases: passes from seed1, seed2, seed3, ones
+
+The bench's ``+order_late`` switch makes the counting block run after every other process of the time step. With
+it, ``reset_phases`` passes on run 19's netlist too. On the RTL the released bench passes in either order, because
+the engines are already stopped when the race happens, so the race shows only at gate level. The fault
+``reset_order`` still fails ``reset_phases`` with the new bench. These runs used configurations outside the
+repository and are not part of ``make``.
+
+Estimate and result
+-------------------
+
+The estimate, from the cones in run 17's netlist, was three cells added, nothing removed, resized or moved, and 15
+nets with new pins: for each bit the new gate's output, the enable and idle view QN nets and the idle view inverter's
+output, and once the inverted reset tap and the two reset nets ``net2949`` (bits 0 and 2) and ``net2948`` (bit 1).
+The script met it exactly, and no neighbour was moved.
+
+.. list-table:: ``[frozen]`` figures against run 17's final database
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - run 22
+   * - cells added
+     - 3
+     - 3 (``u_apb_regs.pending_select_0`` to ``_2``, OAI22x1)
+   * - cells removed, resized, moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 15
+     - 15
+
+The script removes the 125 fillers within 2 um of the gates, places the gates with every other cell locked, destroys
+the wires of the 15 nets, routes them with incremental global and detailed routing (0 violations) and fills again.
+The inverted reset tap ``net2951`` is driven 4.7 um from the gates' center and the enable flops stand 1.6 to 2.0 um
+from their gates. The two reset nets (58 and 62 loads) span the die, so their whole routing was redone (the picture
+``22-eco.png``).
+
+The script was first written and run while the review of release 1.5 went on, and the layout was remade twice
+before run 22. The first version drove the reset pin alone from ``reset | enable`` (a NAND2), which suited the first
+form of the change and was dropped with it (DR-47). The second named the gates and nets with brackets, and
+sign-off's ``parasitics`` check then found 12 nets with partial parasitics and ``power`` could not match the SPEF.
+A third gave the gates and nets one name each, which the netlist reader refused. Run 22 is the fourth, from commit
+bb33d15's script.
+
+Slack through the new gates
+---------------------------
+
+``make eco3-paths`` times each gate from the final DEF and SPEF, one corner loaded, with the constraints of each mode
+(``build/eco3/paths/summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - setup at SS, ``func``
+     - hold at SS
+     - hold at FF, both modes
+   * - ``pending_select_0``
+     - 4,466.9 ps
+     - 84.9 ps
+     - 39.4 ps
+   * - ``pending_select_1``
+     - 4,466.4 ps
+     - 85.6 ps
+     - 38.0 ps
+   * - ``pending_select_2``
+     - 4,454.1 ps
+     - 100.5 ps
+     - 44.8 ps
+
+Setup in ``shift`` is 5 ns more on its 10 ns clock. The flow's final report gives the same worst slacks as run 17's,
++41.43 ps setup at SS.
+
+Equivalence
+-----------
+
+``make eco3-equivalence`` proves the netlist of the patched RTL equal to that RTL in about 10 s, and sign-off's
+``equiv`` check proves run 22 equal to that netlist. The direct proof of the routed database against the patched RTL
+was tried once, on the second layout (the same logic as run 22, with bracketed names), with the default job: it
+ended INCONCLUSIVE after 11.5 minutes ("no relation between the registers was found; name the reset"), as for runs
+16 and 17.
+
+Sign-off
+--------
+
+Before the whole run, ``signoff run signoff/dce_eco3.toml --only frozen,parasitics,power,ir,slack`` passed on run 22.

@@ -1,0 +1,73 @@
+ECO of release 1.5 on the 1.2 GHz grade (run 23)
+=================================================
+
+Run 23 is run 21's routed database, the 1.2 GHz grade, with the same fix of review case DR-33 as run 22 ("ECO of
+release 1.5 on the 1.1 GHz part" in ``runs/``). ``make 1g2-eco`` runs the layout rules of ``eco3.mk`` in the grade's
+build folder with its settings and constraints, from run 21's final database, and ``flow/eco3.tcl`` is the same
+script. Both parts were laid out from netlists synthesized against the 909 ps constraints, so the netlist of the
+patched RTL that ``make eco3-synth`` writes is the reference of both.
+
+In run 21 all three ``start_pending`` gates are ``AO32x1``, each taking the state reset at A1 from the one net
+``net3002``, and the idle view at A3 (bits 0 and 1) or A2 (bit 2). The bench, the faults and the formal tasks are
+release 1.5's, as in run 22's record. At 833 ps the bench's ``apb_reset`` fails on release 1.4's RTL in the same four
+DR-33 cases as at 909 ps (cycles 154417 to 179807) and passes on release 1.5's. DR-46's gate-level run was made on
+run 19, which is a grade layout, and is described in run 22's record.
+
+Estimate and result
+-------------------
+
+The estimate, from the cones in run 21's netlist, was three cells added, nothing removed, resized or moved, and 14
+nets with new pins: one fewer than run 22, since the three gates share one reset net. The script met it exactly.
+
+.. list-table:: ``[frozen]`` figures against run 21's final database
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - run 23
+   * - cells added
+     - 3
+     - 3 (``u_apb_regs.pending_select_0`` to ``_2``, OAI22x1)
+   * - cells removed, resized, moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 14
+     - 14
+
+The script removed 73 fillers near the gates and routed the 14 nets with 0 violations. The inverted reset tap
+``net7945`` (46 loads) is driven 4.1 um from the gates' center and the enable flops stand 1.3 to 2.1 um from their
+gates. The idle view QN of bit 0 (``port_net_432``) also feeds the port buffer of ``scan_out[15]``, so its shift-mode
+output timing is part of sign-off's slack check. M9 holds the supply straps alone, as ``[frozen]`` checks against
+run 21. The picture is ``23-eco.png``.
+
+Slack through the new gates
+---------------------------
+
+``make 1g2-eco-paths`` (``build/1g2eco/paths/summary.txt``), with the grade's constraints at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - setup at SS, ``func``
+     - hold at SS
+     - hold at FF, both modes
+   * - ``pending_select_0``
+     - 4,552.5 ps
+     - 98.2 ps
+     - 45.5 ps
+   * - ``pending_select_1``
+     - 4,551.3 ps
+     - 95.8 ps
+     - 43.9 ps
+   * - ``pending_select_2``
+     - 4,551.4 ps
+     - 93.5 ps
+     - 42.0 ps
+
+Sign-off
+--------
+
+Before the whole run, ``signoff run signoff/dce_1g2_eco.toml --only frozen,parasitics,power,ir,slack`` passed on run
+23 (``frozen`` 7 of 7, ``slack`` 42 of 42, worst setup +17.9 ps at SS and hold +11.7 ps at FF, as run 21).
