@@ -145,3 +145,59 @@ Sign-off
 --------
 
 Before the whole run, ``signoff run signoff/dce_eco3.toml --only frozen,parasitics,power,ir,slack`` passed on run 22.
+``make signoff-eco3 ECO3_SIGNOFF_ARGS=--record`` then ran at bb33d15 in the working folder, with nothing else on the
+machine. It proved the patched netlist equal to the patched RTL, signed off run 22 at 8 cores in 45 minutes, wrote
+its record into ``runs/signoff.csv`` under ``dce_eco3``, ran the project's checks and made the hand-off, and ended
+with exit 0::
+
+    PASS  frozen       6 of 6 items passed, 169 s
+    PASS  bench        16 of 16 items passed, 453 s
+    PASS  equiv        6 of 6 items passed, 569 s
+    PASS  rtl          7 of 7 items passed, 865 s
+    PASS  gatesim      24 of 24 items passed, 1036 s
+    PASS  mutants      2 of 2 items passed, 1191 s
+    PASS  clocks       16 of 16 items passed, 2231 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 350 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dce_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table:: Sign-off figures, run 17 (release 1.3 record) against run 22
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 22
+   * - setup at SS, ``func`` and ``shift``
+     - +43.6, +99.2 ps
+     - +43.6, +99.2 ps
+   * - hold at FF, TT and SS
+     - +13.75, +20.0, +32.6 ps
+     - +13.75, +20.0, +32.6 ps
+   * - cell area, wire length
+     - 8,820.8 um2, 659,634 um
+     - 8,821.2 um2, 659,645 um
+   * - static drop on ``VDD``
+     - 1.15%
+     - 1.15% (8.0 mV)
+   * - power on the workload
+     - 91.785 mW
+     - 91.785 mW
+   * - cells of the reference netlist
+     - 46,754
+     - 46,823
+   * - surviving mutants
+     - two control mutants, 92 and 99
+     - the same two
+
+The reference netlist has 69 more cells than release 1.3's, because synthesis took other choices elsewhere. The ECO
+keeps run 17's netlist apart from its three gates, and ``equiv`` proves it equal to the new netlist. The 13 faults
+are the eleven of the earlier levels, ``busy_reset`` and ``busy_decay``, each caught by the run that it names. The
+project's checks passed all 7 steps on run 22: latencies 3 and 6 cycles with no spread, stages 93.2% to 100%, SLVT
+15.5%, at most 32 sinks on a pipeline register, the scan chains and shift, the four-state reset, and the views, with
+run 22's LEF equal to run 17's in size and every pin and its shapes, and the timing views within 3.1 ps (slow),
+3.5 ps (fast) and 3.4 ps (typical) of the block. The hand-off of run 22 is in ``build/handoff-eco3`` (21 files); it
+was written from a working folder that held the new record, so its manifest marks the commit as changed.
+
+This was not a release run. The release runs with ``--release`` from a clean checkout and an empty build folder are
+still to be made.

@@ -59,3 +59,18 @@ dce_eco2,setup_slack_ns,0.043588
 dce_eco2,synth_cells,46754
 dce_eco2,timed_endpoints,52378
 dce_eco2,wire_length_um,659634
+dce_eco3,bench_combine_sustained_pct,99.5
+dce_eco3,bench_dispatch_latency_cycles,3
+dce_eco3,cell_area_um2,8821.22
+dce_eco3,core_area_um2,32543.9
+dce_eco3,die_area_um2,34215.8
+dce_eco3,excepted_endpoints,1060
+dce_eco3,exceptions,14
+dce_eco3,hold_slack_ns,0.01375
+dce_eco3,max_delays_ns,0.909
+dce_eco3,period_ns,0.909
+dce_eco3,power_mw,91.7847
+dce_eco3,setup_slack_ns,0.043559
+dce_eco3,synth_cells,46823
+dce_eco3,timed_endpoints,52378
+dce_eco3,wire_length_um,659645
