@@ -129,7 +129,9 @@ Slack through the new gates
      - 100.5 ps
      - 44.8 ps
 
-Setup in ``shift`` is 5 ns more on its 10 ns clock. The flow's final report gives the same worst slacks as run 17's,
+Setup in ``shift`` is 5 ns more on its 10 ns clock. ``scripts/eco_paths.tcl`` stops when no cell matches its
+pattern, and did so once when given the bracketed name of an earlier layout (``eco_paths: no cell matches
+u_apb_regs.pending_select[0]``, exit 1). The flow's final report gives the same worst slacks as run 17's,
 +41.43 ps setup at SS.
 
 Equivalence

@@ -71,3 +71,53 @@ Sign-off
 
 Before the whole run, ``signoff run signoff/dce_1g2_eco.toml --only frozen,parasitics,power,ir,slack`` passed on run
 23 (``frozen`` 7 of 7, ``slack`` 42 of 42, worst setup +17.9 ps at SS and hold +11.7 ps at FF, as run 21).
+``make signoff-1g2-eco G12_ECO_SIGNOFF_ARGS=--record`` then ran at bb33d15 in the working folder after run 22's
+sign-off, with nothing else on the machine. It proved the patched netlist equal to the patched RTL, signed off run 23
+at 8 cores in 48 minutes, wrote its record under ``dce_1g2_eco``, ran the project's checks and made the hand-off, and
+ended with exit 0::
+
+    PASS  frozen       7 of 7 items passed, 168 s
+    PASS  bench        16 of 16 items passed, 754 s
+    PASS  rtl          7 of 7 items passed, 759 s
+    PASS  gatesim      24 of 24 items passed, 954 s
+    PASS  mutants      2 of 2 items passed, 1184 s
+    PASS  clocks       16 of 16 items passed, 2404 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 312 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dce_1g2_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table:: Sign-off figures, run 21 (release 1.4 record) against run 23
+   :header-rows: 1
+
+   * - figure
+     - run 21
+     - run 23
+   * - setup at SS, ``func`` and ``shift``
+     - +17.9, +22.9 ps
+     - +17.9, +22.9 ps
+   * - hold at FF, TT and SS
+     - +11.7, +18.3, +32.4 ps
+     - +11.7, +18.3, +32.5 ps
+   * - cell area, wire length
+     - 8,861.8 um2, 645,303 um
+     - 8,862.3 um2, 645,306 um
+   * - static drop on ``VDD`` and ``VSS``
+     - 1.51%, 1.12%
+     - 1.51% (10.6 mV), 1.12%
+   * - power on the workload
+     - 100.65 mW
+     - 100.65 mW
+   * - surviving mutants
+     - two control mutants, 92 and 99
+     - the same two
+
+The ten goals are the five of the ECO and the grade's dispatch latency of exactly 3 cycles. The project's checks
+passed all 7 steps on run 23 at 833 ps: latencies 3 and 6 cycles, equal to the replaced part's, stages 93.3% to 100%,
+SLVT 23.1%, at most 32 sinks on a pipeline register, the scan chains and shift, the four-state reset, and the views,
+with run 23's LEF equal to run 21's in size and every pin and its shapes, and the timing views within 3.3 ps (slow),
+4.4 ps (fast) and 4.7 ps (typical) of the block, as run 21's, against the 5 ps that the check allows. The hand-off of
+run 23 is in ``build/handoff-1g2eco`` (21 files); its manifest marks the commit as changed, because the working
+folder held the new records.
+
+This was not a release run.

@@ -29,6 +29,21 @@ dce_1g2,setup_slack_ns,0.017855
 dce_1g2,synth_cells,46754
 dce_1g2,timed_endpoints,52378
 dce_1g2,wire_length_um,645303
+dce_1g2_eco,bench_combine_sustained_pct,99.5
+dce_1g2_eco,bench_dispatch_latency_cycles,3
+dce_1g2_eco,cell_area_um2,8862.28
+dce_1g2_eco,core_area_um2,32543.9
+dce_1g2_eco,die_area_um2,34215.8
+dce_1g2_eco,excepted_endpoints,1060
+dce_1g2_eco,exceptions,14
+dce_1g2_eco,hold_slack_ns,0.01174
+dce_1g2_eco,max_delays_ns,0.833
+dce_1g2_eco,period_ns,0.833
+dce_1g2_eco,power_mw,100.646
+dce_1g2_eco,setup_slack_ns,0.017855
+dce_1g2_eco,synth_cells,46823
+dce_1g2_eco,timed_endpoints,52378
+dce_1g2_eco,wire_length_um,645306
 dce_eco,bench_combine_sustained_pct,99.5
 dce_eco,bench_dispatch_latency_cycles,3
 dce_eco,cell_area_um2,8820.7
