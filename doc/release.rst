@@ -9,8 +9,11 @@ to ``DEVICE``, ``SLOT_BASE`` or a map at P5 was taken before ``STATUS`` had show
 of the configuration and the register could differ (review case DR-33). Both parts keep their outline, pins, clock
 tree and the place of every cell, and add three gates each. The released levels stay as they are: ``make``, ``make
 eco``, ``make eco2`` and ``make 1g2`` rebuild runs 15, 16, 17 and 21, and ``make signoff`` and ``make signoff-1g2``
-sign them off. Release 1.5 is prepared and not released: the release runs with ``--release`` from a clean checkout of
-the release commit have not been made.
+sign them off. Release 1.5 is prepared and not released. At bb33d15, ``make signoff-eco3`` and ``make
+signoff-1g2-eco``, each with ``--record``, gave ``SIGNOFF PASS`` on ``dce_eco3`` and ``dce_1g2_eco`` (30 checks passed
+each) and the project's checks passed all 7 steps on runs 22 and 23 ("ECO of release 1.5" on each part in ``runs/``).
+The release runs with ``--release`` from a clean checkout of the release commit and an empty build folder have not been
+made.
 
 Changes from release 1.4
 ------------------------

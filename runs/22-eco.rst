@@ -201,5 +201,9 @@ run 22's LEF equal to run 17's in size and every pin and its shapes, and the tim
 3.5 ps (fast) and 3.4 ps (typical) of the block. The hand-off of run 22 is in ``build/handoff-eco3`` (21 files); it
 was written from a working folder that held the new record, so its manifest marks the commit as changed.
 
+With the layout stamps of both ECOs removed after the sign-off runs, ``make eco3 1g2-eco`` made runs 22 and 23 again
+with the same DEFs byte for byte, and ``make gds eco eco2 1g2`` rebuilt nothing, so runs 15, 16, 17 and 21 stand as
+they were.
+
 This was not a release run. The release runs with ``--release`` from a clean checkout and an empty build folder are
 still to be made.

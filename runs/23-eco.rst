@@ -120,4 +120,8 @@ with run 23's LEF equal to run 21's in size and every pin and its shapes, and th
 run 23 is in ``build/handoff-1g2eco`` (21 files); its manifest marks the commit as changed, because the working
 folder held the new records.
 
+With the layout stamps of both ECOs removed after the sign-off runs, ``make eco3 1g2-eco`` made runs 22 and 23 again
+with the same DEFs byte for byte, and ``make gds eco eco2 1g2`` rebuilt nothing, so runs 15, 16, 17 and 21 stand as
+they were.
+
 This was not a release run.
