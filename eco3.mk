@@ -126,10 +126,11 @@ ECO3_START_RUN ?= run 17
 ECO3_PICTURES ?= $(ECO3)/pictures
 
 # PATHS THROUGH THE NEW GATES
-# Setup and hold through each new gate at SS and FF in both modes, from the final DEF and SPEF.
+# Setup and hold through each new gate at SS and FF in both modes, from the final DEF and SPEF, and the core's
+# report latency at SS, on which the map refusal after longer presetn pulses rests.
 ECO3_PATHS ?= $(ECO3)/paths
 
-eco3-paths: $(ECO3_RESULTS)/6_final.gds scripts/eco_paths.tcl
+eco3-paths: $(ECO3_RESULTS)/6_final.gds scripts/eco_paths.tcl scripts/core_report.tcl
 	rm -rf $(ECO3_PATHS)
 	mkdir -p $(ECO3_PATHS)
 	for corner in SS FF; do \
@@ -142,10 +143,16 @@ eco3-paths: $(ECO3_RESULTS)/6_final.gds scripts/eco_paths.tcl
 			sed -n "s/^ECO PATH /$$mode /p" $(ECO3_PATHS)/$${corner}_$$mode.log; \
 		done; \
 	done | tee $(ECO3_PATHS)/summary.txt
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO3_RESULTS)/6_final.def SPEF_FILE=$(ECO3_RESULTS)/6_final.spef \
+		SDC_FILE=$(CONSTRAINTS)/$(SDC_PREFIX)func.sdc $(OPENROAD_VIEWER) -exit -no_init -threads 4 \
+		scripts/core_report.tcl > $(ECO3_PATHS)/core_report.log 2>&1 || (tail -3 $(ECO3_PATHS)/core_report.log; exit 1)
+	grep -q "^CORE REPORT DONE" $(ECO3_PATHS)/core_report.log
+	grep "^CORE REPORT enable" $(ECO3_PATHS)/core_report.log | tee -a $(ECO3_PATHS)/summary.txt
 
 # SIGN-OFF
 # The patched netlist is proven against the patched RTL first. The hand-off is made before the checks, since the
-# views check reads it, and again after sign-off, so that its drop and measured reports take sign-off's figures.
+# views check reads it, and again after sign-off, so that its drop and measured reports take sign-off's figures. The
+# timing through the new gates and the core's report latency follow the checks.
 ECO3_FAILED := $(ECO3)/signoff.failed
 ECO3_SIGNOFF_ARGS ?=
 ECO3_SIGNOFF_CORES ?= 8
@@ -158,6 +165,7 @@ signoff-eco3: eco3 eco2-handoff
 		|| touch $(ECO3_FAILED)
 	tail -3 $(SIGNOFF_LOGS)/dce_eco3.log
 	$(MAKE) --no-print-directory eco3-checks || touch $(ECO3_FAILED)
+	$(MAKE) --no-print-directory eco3-paths || touch $(ECO3_FAILED)
 	$(MAKE) --no-print-directory eco3-handoff || touch $(ECO3_FAILED)
 	test ! -f $(ECO3_FAILED)
 
@@ -218,5 +226,6 @@ signoff-1g2-eco: 1g2-eco 1g2-handoff
 		> $(SIGNOFF_LOGS)/dce_1g2_eco.log 2>&1 || touch $(G12_ECO_FAILED)
 	tail -3 $(SIGNOFF_LOGS)/dce_1g2_eco.log
 	$(MAKE) --no-print-directory 1g2-eco-checks || touch $(G12_ECO_FAILED)
+	$(MAKE) --no-print-directory 1g2-eco-paths || touch $(G12_ECO_FAILED)
 	$(MAKE) --no-print-directory 1g2-eco-handoff || touch $(G12_ECO_FAILED)
 	test ! -f $(G12_ECO_FAILED)

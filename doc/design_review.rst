@@ -571,12 +571,14 @@ cafa6e9.
        constraints bound each crossing only to one core period, so 909 ps for the enable, four cycles of 909 ps and
        909 ps for the report give about 5.5 ns in the worst case they allow.
      - low
-     - None in the constraints. The routed crossings are short: at SS with parasitics the enable reaches the core's
-       synchronizer in 113 to 117 ps (run 17) and 122 to 146 ps (run 21), and the report reaches the ``pclk``
-       synchronizer in 84 to 102 ps and 86 to 102 ps, so the report arrives within about 3.9 and 3.6 ns.
-     - formal task ``apb_refusal_late_core`` shows the failure with a report one edge late; no check holds the
-       routed delays
-     - open
+     - None in the constraints. ``scripts/core_report.tcl``, run by ``make eco3-paths`` and ``make 1g2-eco-paths``
+       and by both sign-off targets of release 1.5, holds the routed delays at SS: the enable's path, four core
+       cycles and the report's path must stay 100 ps inside the ``pclk`` period. Run 22 gives 125.1 + 3,636 + 101.8 =
+       3,862.9 ps, run 23 156.3 + 3,332 + 101.6 = 3,589.9 ps, of 4,900 ps. With six cycles the check fails on run 22
+       (5,680.9 ps).
+     - formal task ``apb_refusal_late_core`` shows the failure with a report one edge late; ``make eco3-paths`` and
+       ``make 1g2-eco-paths`` on runs 22 and 23
+     - checked on runs 22 and 23
    * - DR-50
      - Wording of release 1.5's interface change: ``STATUS`` was said to show every started engine "from P5" and not
        to show the start "until P6"; release 1.4's write at P5 was said to be taken "while ``STATUS`` still showed the

@@ -88,8 +88,9 @@ Known weaknesses
   and refuse map writes until an engine is enabled (DR-48). The interface asks for ``clk`` to run or for the pulse to
   span an edge. No bench case covers it, since the bench cannot set the flops' state.
 - The refusal after a pulse across one edge or more rests on the core reporting an enable within one ``pclk``
-  period. The routed crossings give about 3.9 ns (run 22) and 3.6 ns (run 23) of the 5 ns, but no constraint or
-  check holds that budget (DR-49).
+  period. The constraints bound each crossing only to a core period, so the budget is held by the project's own
+  timing check of the routed crossings (``scripts/core_report.tcl``): 3.86 ns on run 22 and 3.59 ns on run 23 against
+  4.9 ns (DR-49).
 - The stale-view cases of the bench cover dispatch and ``DEVICE`` alone, and the bench does not read ``STATUS`` at P4
   to show that a case reached the stale view. The fault ``busy_decay`` fails in five cases at 909 ps and six at 833
   ps. The formal task covers every register and engine.

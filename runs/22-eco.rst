@@ -129,7 +129,12 @@ Slack through the new gates
      - 100.5 ps
      - 44.8 ps
 
-Setup in ``shift`` is 5 ns more on its 10 ns clock. ``scripts/eco_paths.tcl`` stops when no cell matches its
+The same target then checks the core's report latency (DR-49) from the routed crossings at SS::
+
+    CORE REPORT enable 125.1 ps, 4 cycles of 909.0 ps, report 101.8 ps: 3862.9 ps of 4900.0 ps, margin 1037.1 ps
+
+With ``REPORT_CYCLES=6`` it failed (5,680.9 ps, exit 1), as it must. This check was added after the sign-off run,
+so the run of ``make signoff-eco3`` above did not include it. Setup in ``shift`` is 5 ns more on its 10 ns clock. ``scripts/eco_paths.tcl`` stops when no cell matches its
 pattern, and did so once when given the bracketed name of an earlier layout (``eco_paths: no cell matches
 u_apb_regs.pending_select[0]``, exit 1). The flow's final report gives the same worst slacks as run 17's,
 +41.43 ps setup at SS.

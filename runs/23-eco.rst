@@ -66,6 +66,10 @@ Slack through the new gates
      - 93.5 ps
      - 42.0 ps
 
+The same target checks the core's report latency at 833 ps (DR-49), which was added after the sign-off run below::
+
+    CORE REPORT enable 156.3 ps, 4 cycles of 833.0 ps, report 101.6 ps: 3589.9 ps of 4900.0 ps, margin 1310.1 ps
+
 Sign-off
 --------
 
