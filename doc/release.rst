@@ -12,8 +12,10 @@ eco``, ``make eco2`` and ``make 1g2`` rebuild runs 15, 16, 17 and 21, and ``make
 sign them off. Release 1.5 is prepared and not released. At bb33d15, ``make signoff-eco3`` and ``make
 signoff-1g2-eco``, each with ``--record``, gave ``SIGNOFF PASS`` on ``dce_eco3`` and ``dce_1g2_eco`` (30 checks passed
 each) and the project's checks passed all 7 steps on runs 22 and 23 ("ECO of release 1.5" on each part in ``runs/``).
-The release runs with ``--release`` from a clean checkout of the release commit and an empty build folder have not been
-made.
+At 39e120a, from a clean worktree and an empty build folder, ``make signoff-eco3 ECO3_SIGNOFF_ARGS=--release`` gave
+``SIGNOFF PASS`` with the release bars met and the lock check not applicable, since the worktree lay outside the
+project's parent folder. The release runs of the landed commit, for both new levels with the lock compared and for the
+released levels, have not been made.
 
 Changes from release 1.4
 ------------------------

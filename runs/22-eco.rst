@@ -210,5 +210,27 @@ With the layout stamps of both ECOs removed after the sign-off runs, ``make eco3
 with the same DEFs byte for byte, and ``make gds eco eco2 1g2`` rebuilt nothing, so runs 15, 16, 17 and 21 stand as
 they were.
 
-This was not a release run. The release runs with ``--release`` from a clean checkout and an empty build folder are
-still to be made.
+This was not a release run.
+
+Run with ``--release`` at 39e120a
+---------------------------------
+
+``make signoff-eco3 ECO3_SIGNOFF_ARGS=--release`` then ran in a clean worktree of 39e120a with an empty build folder,
+with nothing else on the machine. It rebuilt runs 15, 16, 17 and 22 from synthesis, each final DEF equal byte for
+byte to the builds above, proved the patched netlist, and ended with exit 0 after 52 minutes::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  frozen       6 of 6 items passed, 212 s
+    PASS  gatesim      24 of 24 items passed, 989 s
+    PASS  clocks       16 of 16 items passed, 2187 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 284 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dce_eco3: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The release bars were met (``release`` true in its report, nothing open), the project's checks passed all 7 steps on
+run 22, the core's report latency gave the same 3,862.9 ps, and the hand-off manifest of run 22 names 39e120a with no
+local change. The worktree lay outside the project's parent folder, so the lock check found no locked files to
+compare and was not applicable. The lock check passes in the project's own folder and in CI. The run was made before
+39e120a landed, so the release run of the landed commit, with the lock compared, is still to be made, and so are the
+grade's and those of the released levels.
