@@ -318,10 +318,11 @@ by edge. The two-edge rule of release 1.1 no longer applies. Software brings a c
    edge. From release 1.3 no write completes without ``apb_pslverr`` and is then dropped, and a write taken just
    before the reset is returned to its default by it.
 #. Poll ``STATUS`` until it reads 0x7. It follows the core about two ``pclk`` edges late, so a short core reset may
-   not show in it. ``IRQ_STATUS[2]`` records every core reset.
+   not show in it.
 #. Write ``DEVICE`` (the copy's own device id and the active device mask), ``SLOT_BASE`` and ``EXPERT_MAP0`` to
    ``7``.
-#. Clear ``IRQ_STATUS`` (bit 2 is set when the core reset ended after ``presetn``) and set ``IRQ_ENABLE``.
+#. Clear ``IRQ_STATUS``, whose bit 2 the power-up reset may have set ("Interface of the dispatch and combine
+   engine", Registers), and set ``IRQ_ENABLE``.
 #. Set the enables in ``CTRL``.
 
 After a core reset alone the registers keep their values and ``IRQ_STATUS[2]`` is set. Every engine stays stopped
@@ -330,13 +331,14 @@ from buffer 0. After an APB reset alone the registers return to their defaults a
 software repeats steps 2 to 6.
 
 A map is changed by clearing its engine's enable, waiting for the engine's idle bit in ``STATUS``, writing the map and
-setting the enable again. A map write while its engine is enabled or busy is refused with ``apb_pslverr``. From
-release 1.5 this also holds for an engine that a ``CTRL`` write started just before an APB reset (review case
-DR-33). With release 1.4 and earlier, a write to ``DEVICE``, ``SLOT_BASE`` or a map in the first cycle after an APB
-pulse of no edge could be taken while such an engine ran, which the sequence above, polling ``STATUS`` first, never
-meets. After power-up and after scan, ``clk`` must run while ``presetn`` is asserted, or ``presetn`` must span at
-least one ``pclk`` edge, or a map refusal left in the flops can stay until an engine is enabled (DR-48). A power-on
-reset generator meets this.
+setting the enable again. A map write while its engine is enabled or busy is refused with ``apb_pslverr`` and is then
+repeated. For dispatch this can happen after ``STATUS`` showed it idle ("Interface of the dispatch and combine engine",
+Registers). From release 1.5 this also holds for an engine that a ``CTRL`` write started just before an APB reset
+(review case DR-33). With release 1.4 and earlier, a write to ``DEVICE``, ``SLOT_BASE`` or a map in the first cycle
+after an APB pulse of no edge could be taken while such an engine ran, which the sequence above, polling ``STATUS``
+first, never meets. After power-up and after scan, ``clk`` must run while ``presetn`` is asserted, or ``presetn`` must
+span at least one ``pclk`` edge, or a map refusal left in the flops can stay until an engine is enabled (DR-48). A
+power-on reset generator meets this.
 
 Scan
 ----

@@ -3,8 +3,9 @@ Interface of the dispatch and combine engine
 
 The block has two clocks, ``clk`` for the three engines and ``pclk`` for the APB registers. Every data interface is a
 valid and ready handshake on ``clk``. A transfer happens at a rising edge of ``clk`` at which valid and ready are both
-high. Every output of the six data interfaces, ready and valid included, comes straight from a flop with no logic
-behind it, and no ready depends on the beat being presented.
+high. An output's valid, once high, stays high with its beat unchanged until it is taken. An input beat may change or be
+withdrawn until it is taken. Every output of the six data interfaces, ready and valid included, comes straight from a
+flop with no logic behind it, and no ready depends on the beat being presented.
 
 Element ``i`` of a data bus lies at bits ``[16i+15:16i]`` for BF16 and ``[8i+7:8i]`` for FP8, so element 0 is the
 least significant.
@@ -214,8 +215,10 @@ Rules:
   boundary.
 - A marker inside a chunk is handled like a beat out of order. It is discarded and counted, it does not close the
   round, and dispatch then waits for a beat 0.
+- After a sequence error dispatch is at a chunk boundary, so a marker that follows closes the round.
 - A round holds at most 2 chunks, because every sender has 2 slots in each buffer of each receiver. A third chunk in a
-  round is discarded whole and counted.
+  round is discarded whole and counted. A chunk cut by a sequence error keeps its slot, so it counts toward the
+  round's two chunks.
 - Round ``r`` uses buffer ``r mod 2`` at every receiver. A transfer that opens a round (the first chunk, or a marker
   with no chunk before it) is held at token-in with ``tok_ready`` low until every active device has released that
   buffer (see receive-in, type 2). So ``dsp_ready`` never waits for a release, and releases never wait behind a chunk.
@@ -223,9 +226,10 @@ Rules:
 Dispatch-out
 ------------
 
-Every token-in beat that is not discarded leaves as one dispatch-out message, in order, a fixed number of cycles (at most 9)
-after it is accepted when ``dsp_ready`` has been high (``FIGURE dispatch_latency_cycles``). A buffer release is inserted between
-two chunks, for which ``tok_ready`` drops for one cycle.
+Every token-in beat that is not discarded leaves as one dispatch-out message, in order, a fixed number of cycles (at
+most 9) after it is accepted when ``dsp_ready`` has been high from the fourth ``clk`` edge before the beat is accepted
+until it leaves (``FIGURE dispatch_latency_cycles``). A buffer release is inserted between two chunks, for which
+``tok_ready`` drops for one cycle.
 
 .. list-table:: ``dsp_header``
    :header-rows: 1
@@ -297,20 +301,21 @@ Receive-in
    * - 31:20
      - reserved, ignored
 
-A data row is written to row ``{SLOT_BASE[sender], slot, beat}`` of the buffer named in the header. Its scale goes to
-a flop array beside the buffer, and header fields go to a slot table. The rows of a chunk take one slot, and the slot is
-marked used for the local experts of its mask when beat 3 arrives.
+A data row is written to row ``{SLOT_BASE[sender], slot, beat}`` of the buffer named in the header. Its scale goes to a
+flop array beside the buffer, and header fields go to a slot table. The rows of a chunk take one slot. When beat 3
+arrives, the slot table takes that beat's token slot, count and local expert mask, and the slot is marked used for the
+local experts of that mask.
 
 A buffer is complete when every active device (``DEVICE`` mask) has written its completion flag for it. It is then
 drained: for each local expert 0 to 3 in turn, every used slot of that expert in ascending order of ``{sender, slot}``
-(the prefix sum over the 16-slot bitmap gives each slot's place in the batch), beats 0 to 3. When the drain ends, the
-flags and bitmap are cleared, the buffer is free, and receive asks dispatch to send a release of it.
+(the prefix sum over the 16-slot bitmap gives each slot's place in the batch), beats 0 to 3. The drain ends once its
+last row has been read from the slot buffer, while up to two of its rows may still wait at expert-out. The flags and
+bitmap are then cleared, the buffer is free, and receive asks dispatch to send a release of it.
 
-Buffers drain in the order of their rounds, so a buffer that completes while the other is complete or draining waits
-for it. This order holds for senders that reuse a buffer only after its release. A sender that writes a buffer again
-before the release has come back to it can have that buffer drained first. Every drain gives one release, and
-receive holds up to two releases of one buffer while dispatch is busy, so a buffer that drains again before its first
-release has left is released twice.
+Buffers drain in the order of their rounds, so a buffer that completes while the other is complete or draining waits for
+it. This order holds for senders that reuse a buffer only after its release. A sender that writes a buffer again before
+the release has come back to it can have that buffer drained first. Receive holds up to two releases of one buffer that
+dispatch has not taken, and a drain that ends while it holds two adds none.
 
 A release (type 2) from device ``d`` for buffer ``b`` gives dispatch back its right to open a round on ``b`` at ``d``.
 A release for a buffer that is already free at ``d`` changes nothing.
@@ -380,7 +385,7 @@ Arithmetic:
 
 - Products and sums are IEEE binary32 with round to nearest even. Subnormal inputs, products and sums are flushed to
   zero of the same sign. Overflow gives infinity. Every NaN result is ``0x7FC00000``. Infinity minus infinity is NaN.
-- A line's first update adds the product to +0.
+- A line's first update adds the product to +0. A line that no beat of a finished row updated leaves as +0.
 - The finished row is rounded to BF16 by round to nearest even. A NaN gives ``0x7FC0``.
 
 Combine-out
@@ -451,6 +456,8 @@ read-only register changes nothing and completes without error.
      - identity
      - byte ``j`` of ``EXPERT_MAP k``, bits [4:0]: physical expert of logical expert ``4k + j``
 
+Bits outside the listed fields read as 0 and ignore writes.
+
 The ``clk`` engines read copies of ``DEVICE``, ``SLOT_BASE`` and the expert map, which are loaded when the engine's
 synchronized enable rises. A write to ``EXPERT_MAP`` is refused with ``apb_pslverr`` while ``CTRL[0]`` is set or
 dispatch is not idle. A write to ``SLOT_BASE`` is refused while ``CTRL[1]`` is set or receive is not idle. A write to
@@ -459,21 +466,25 @@ copies in ``clk`` therefore change only while their engine is stopped and empty.
 
 An engine reads as idle in ``STATUS`` when it is stopped, holds no beat and its synchronized enable is low. ``STATUS``
 reads 0 while the core is in reset. After a write that sets an enable, the engine also counts as not idle for the
-refusal until ``STATUS`` has shown it busy once. An enable that is set and cleared again before ``STATUS`` follows
-still refuses map writes until the engine has stopped.
+refusal until ``STATUS`` has shown it busy once. An enable that is set and cleared again before ``STATUS`` follows still
+refuses map writes until the engine has stopped. A release that receive sends keeps dispatch busy until it has left,
+also while dispatch is stopped, so a map write can be refused after ``STATUS`` showed dispatch idle, and is then
+repeated.
 
 Events (discarded writes, sequence errors) are counted in ``clk`` and passed to ``pclk`` by a request and acknowledge
-handshake, which adds the counts and sets the sticky status bits. Two events in consecutive cycles are both counted.
-The core counts up to 255 events of each kind between two transfers, and a transfer takes about 36 ns (about 40
-``clk`` cycles at 909 ps, 44 at 833 ps), so an event in every cycle is still counted in full. A new event sets its ``IRQ_STATUS`` bit even when the same write
-clears it. ``IRQ_STATUS[2]`` is set in every ``pclk`` cycle in which the core reset is seen in ``pclk``, so a core
-reset that ends after ``presetn`` at power-on also sets it.
+handshake, which adds the counts and sets the sticky status bits. Two events in consecutive cycles are both counted. The
+core counts up to 255 events of each kind between two transfers, and a transfer takes about 36 ns (about 40 ``clk``
+cycles at 909 ps, 44 at 833 ps), so an event in every cycle is still counted in full. A new event sets its
+``IRQ_STATUS`` bit even when the same write clears it. ``IRQ_STATUS[2]`` is set in every ``pclk`` cycle in which the
+core reset is seen in ``pclk``. After power-up the bit is set when ``rst_n`` rises four or more ``pclk`` periods after
+``presetn``, and may stay clear for an earlier rise.
 
 Enables and idle
 ----------------
 
-An engine starts when its synchronized enable rises after it was seen low since the last core reset. When its enable
-falls, it stops at a boundary and its input ready falls:
+An engine starts when its synchronized enable rises after it was seen low since the last core reset. An enable set while
+the core is in reset starts nothing until it is cleared and set again after the reset. When its enable falls, it stops
+at a boundary and its input ready falls:
 
 - dispatch finishes the chunk that it has started, then holds ``tok_ready`` low;
 - receive holds ``rcv_ready`` low at once, but its drain goes on: a buffer that is complete, or that the rows and

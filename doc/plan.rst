@@ -139,8 +139,10 @@ update to a line waits at decode until the first is written.
 
 The combine latency probe measures 5 cycles from return-in accept to the write of a beat's first line and 6 to its
 second, with no spread over 8,704 lines, against the limit of 12. The workload run of the same check sustains 99.5%
-of ``COMBINE_LANES`` elements a cycle over back-to-back batches, against 90% (``python3 scripts/check_latency.py`` at
-commit cafa6e9).
+of ``COMBINE_LANES`` elements a cycle over back-to-back batches of the uniform top-4 workload, against 90% (``python3
+scripts/check_latency.py`` at commit cafa6e9). The uniform top-4 workload is batches of 32 tokens, each with four
+distinct experts drawn uniformly from 32. The experts return in random order, each its rows whole with beats in
+order, one beat a cycle.
 
 A row is finished after ``8 * count`` beats. The readout then takes its lines in order at cycles where the bank is
 neither written nor read by the lanes, rounds them to BF16 and sends 8 combine-out beats. The bank priority is
@@ -353,7 +355,7 @@ DFT
   and 16 chains are stitched by location after the first global placement. Once the clock tree is built, each
   clock's flops are stitched again leaf by leaf into the same chain counts, so that shift neighbours share a clock
   leaf and need no hold buffer.
-- No chain mixes ``clk`` and ``pclk`` flops, and a synchronizer's stages only feed their own next stage.
+- No chain mixes ``clk`` and ``pclk`` flops, and no synchronizer stage ends a chain.
 - ``scan_en`` drives every scan flop and the test enable of every clock gate through a buffer tree, with at most 128
   enable pins on one net.
 - The chain lengths are bounded by the longest chain against an even share of the scan flops, as the interface
