@@ -4,22 +4,24 @@ Design review
 The plan was reviewed against the requirements before design work, and again after the receive protocol and the reset
 scheme were designed. DR-17 and DR-18 were found when the routed design of run 12 was held to the plan's targets, and
 restate those targets. DR-19 came from the formal check of the two mutants that survive sign-off's mutant check, and
-DR-20 to DR-23 from following the same short reset pulse through every unit for the ECO of Release 1.2. DR-24 to
-DR-30 came from one review of the ECO's patch and layout against the interface, with each pulse worked through cycle
-by cycle in a simulation of the synchronizer. DR-31 to DR-36 came from one review of release 1.3's patch, which
-worked a write and a read at every ``pclk`` edge offset through it for pulses across 0, 1 and 6 edges, in a
-simulation of the synchronizer and register file and of the whole block. DR-37 to DR-45 came from one review of
-the 1.2 GHz grade (level ``dce_1g2``) against the interface and the grade's locked limits, which the notes after
-the table describe. DR-46 came from a gate-level run of the grade's sign-off. DR-47 came from the formal APB check of
-release 1.5's first patch, and DR-48 to DR-51 from one review of release 1.5's patch, interface change, bench patch
-and ECO plan, with whole-block simulations at both core periods. Each row is a fault shown with a concrete
-case. The fixes are specified in "Interface of the dispatch and combine engine" and in the
-plan. A test is named only where its check exists in the testbench, a model or a script today, or for DR-19 to DR-22
-in the ECO's patch of the testbench. The measured figures come from ``python3 scripts/check_latency.py`` at commit
-cafa6e9, which runs the combine latency probe and the bench's workload run. Every bench run named below passes at
-commit 2834e15 (``signoff run signoff/dce.toml --only lock,design,bench``). The short-pulse phases that DR-19 to
-DR-22 name fail on the released RTL and pass on the patched copy, in the ECO's sign-off run at 7cef838 among others. The models pass with ``make -C model all faults`` at commit
-cafa6e9.
+DR-20 to DR-23 from following the same short reset pulse through every unit for the ECO of Release 1.2. DR-24 to DR-30
+came from one review of the ECO's patch and layout against the interface, with each pulse worked through cycle by cycle
+in a simulation of the synchronizer. DR-31 to DR-36 came from one review of release 1.3's patch, which worked a write
+and a read at every ``pclk`` edge offset through it for pulses across 0, 1 and 6 edges, in a simulation of the
+synchronizer and register file and of the whole block. DR-37 to DR-45 came from one review of the 1.2 GHz grade (level
+``dce_1g2``) against the interface and the grade's locked limits, which the notes after the table describe. DR-46 came
+from a gate-level run of the grade's sign-off. DR-47 came from the formal APB check of release 1.5's first patch, and
+DR-48 to DR-51 from one review of release 1.5's patch, interface change, bench patch and ECO plan, with whole-block
+simulations at both core periods. DR-52 to DR-54 are cases in which release 1.5 changed an engine's configuration copies
+under rows, chunks or rounds begun with the old ones, each worked through the whole block. DR-55 and DR-56 came from one
+review of release 1.6's RTL patch and interface change, with a bench of its own. Each row is a fault shown with a
+concrete case. The fixes are specified in "Interface of the dispatch and combine engine" and in the plan. A test is
+named only where its check exists in the testbench, a model or a script today, or for DR-19 to DR-22 in the ECO's patch
+of the testbench. The measured figures come from ``python3 scripts/check_latency.py`` at commit cafa6e9, which runs the
+combine latency probe and the bench's workload run. Every bench run named below passes at commit 2834e15 (``signoff run
+signoff/dce.toml --only lock,design,bench``). The short-pulse phases that DR-19 to DR-22 name fail on the released RTL
+and pass on the patched copy, in the ECO's sign-off run at 7cef838 among others. The models pass with ``make -C model
+all faults`` at commit cafa6e9.
 
 .. list-table::
    :header-rows: 1
@@ -599,6 +601,60 @@ cafa6e9.
      - None. The goals stay at the estimate, and a goal raised after a run must say from the report why.
      - sign-off ``goals`` of ``dce_eco3`` and ``dce_1g2_eco``
      - specified
+   * - DR-52
+     - An engine's start reloaded its copies while it still held beats taken with the old ones. After a ``presetn``
+       pulse across one edge with a drain of 64 rows under way (``exp_ready`` low), a ``CTRL`` write at P6 set the
+       receive enable again, and the rows that the drain read after it came from the default ``SLOT_BASE`` regions.
+       With half a chunk taken, beats 2 and 3 left dispatch-out with own id 0 where beats 0 and 1 had 2.
+     - high
+     - Dispatch and receive start only once they hold no beat, and a slot buffer and a round keep the copies that
+       they began with (DR-54). ``eco/copies_rtl.patch``, release 1.6.
+     - bench runs ``dispatch`` and ``receive`` (a chunk and a drain across an APB reset and a start), fault
+       ``copy_start``
+     - fixed in release 1.6
+   * - DR-53
+     - A buffer release carried dispatch's copy of the own id, which only dispatch's start loads. With receive enabled
+       alone after power-up (own id 6) the release of buffer 0 named device 0, and after a change of the own id from
+       o to n with receive started alone it named o.
+     - high
+     - Receive keeps its own copy of the own id, loaded at its start, and releases carry it.
+     - bench run ``protocol`` (a release with dispatch stopped, and after dispatch ran with another id), fault
+       ``release_sender``
+     - fixed in release 1.6
+   * - DR-54
+     - ``STATUS`` shows an engine idle with a round half received or half sent, and the next start reloaded the copies
+       under it. A ``SLOT_BASE`` written in a map change between a sender's rows and its flag moved where the drain read
+       those rows. An active mask shrunk to the devices whose flags a buffer already held left that buffer undrained,
+       since completion was judged only when a flag arrived. A new own id written between two chunks of a round sent
+       the second chunk and the round end under the new id.
+     - high
+     - ``STATUS`` stays as it was, so that the poll after an APB reset ends with a round under way. Each slot buffer
+       keeps the ``SLOT_BASE`` of its first row until it has drained, a round keeps the own id of its first chunk until
+       its round end has left, and a start of receive applies its mask to the flags already held.
+     - bench runs ``receive`` (a partly received buffer across a ``SLOT_BASE`` write, a new mask covering the flags),
+       ``dispatch`` (a round open across a ``DEVICE`` write) and ``apb_reset`` (the ``STATUS`` poll), faults
+       ``buffer_base``, ``rejudge`` and ``round_sender``
+     - fixed in release 1.6
+   * - DR-55
+     - Found in the mend of DR-52: a start that waits for its engine to empty could come after the APB state reset
+       had returned the registers to their defaults at P4 and before the enable's fall reached ``clk``. With dispatch
+       holding a chunk at dispatch-out (``dsp_ready`` low), ``CTRL`` cleared and set, and ``dsp_ready`` raised up to 2
+       ``clk`` cycles after P4, dispatch started with own id 0 and the identity map, and a later capture could take a
+       mix of old and default bits.
+     - high
+     - No engine starts from P2 of an APB reset until P(m+5): the APB reset synchronizer's second stage holds a
+       ``pclk`` flop low from P2, which reaches the core through a synchronizer well before P4.
+     - bench run ``dispatch`` (a chunk held at dispatch-out across an APB reset, with ``dsp_ready`` raised 0 to
+       21 ``clk`` cycles after P2), fault ``start_hold``
+     - fixed in release 1.6
+   * - DR-56
+     - Found in the mend of DR-54: when one start completed both buffers, buffer 0 drained first even where buffer 1
+       held the older round, against "Buffers drain in the order of their rounds".
+     - medium
+     - Receive keeps which buffer took its first flag first. Every sender flags its rounds in order, so that buffer
+       holds the older round and drains first.
+     - bench run ``receive`` (two buffers that one start completes), fault ``drain_order``
+     - fixed in release 1.6
 
 For the review of the 1.2 GHz grade we read its plan, the deficit record of run 17, both pairs of constraints, the
 grade's sign-off configuration beside those of dce and ``dce_eco2``, ``1g2.mk``, ``flow/config_1g2.mk``,
@@ -641,3 +697,23 @@ We found these sound:
   every input, since the write term holds the reset in every bit of both runs
 - the plan's estimate of 3 cells and 15 and 14 nets, with every idle view inverter keeping another load
 - DR-31 as the interface now words it, and the bench's count after the DR-46 fix
+
+For the review of release 1.6 we read the RTL patch of the configuration copies, the interface and plan changes and
+the sign-off configurations, and ran a bench of our own on the mended RTL and on release 1.5's, at 909 and 833 ps:
+the drain order after one start completes both buffers, a buffer that holds only flags, and a waiting start across
+a ``presetn`` pulse with ``dsp_ready`` raised 0 to 9 ``clk`` cycles after P4. We did not run the project's bench,
+sign-off, gate-level simulation or the scan stitching of the new flops. DR-55 and DR-56 were mended in the patch
+before its layout runs.
+
+We found these sound:
+
+- the start that waits for its engine to empty: an enable set and cleared before the start cancels it with no copy
+  loaded, a core reset clears the waiting start, and ``STATUS`` follows the rules of "Resets"
+- releases, since receive cannot start again while a release waits, so a release names the id that receive drained
+  under
+- the round's own id at the skid buffer's output, for a round end with no chunk, a third chunk discarded whole, a
+  chunk cut by a sequence error and a marker inside a chunk
+- each buffer's ``SLOT_BASE``, which rows are written and drained with, and which a start reaches one cycle before
+  the first row can be written; discarded rows do not hold it
+- a buffer that holds only flags and completes at a start, which drains with no rows and sends its release
+- the ``STATUS`` poll after an APB reset, which ends with a round half received or half sent

@@ -333,12 +333,13 @@ software repeats steps 2 to 6.
 A map is changed by clearing its engine's enable, waiting for the engine's idle bit in ``STATUS``, writing the map and
 setting the enable again. A map write while its engine is enabled or busy is refused with ``apb_pslverr`` and is then
 repeated. For dispatch this can happen after ``STATUS`` showed it idle ("Interface of the dispatch and combine engine",
-Registers). From release 1.5 this also holds for an engine that a ``CTRL`` write started just before an APB reset
-(review case DR-33). With release 1.4 and earlier, a write to ``DEVICE``, ``SLOT_BASE`` or a map in the first cycle
-after an APB pulse of no edge could be taken while such an engine ran, which the sequence above, polling ``STATUS``
-first, never meets. After power-up and after scan, ``clk`` must run while ``presetn`` is asserted, or ``presetn`` must
-span at least one ``pclk`` edge, or a map refusal left in the flops can stay until an engine is enabled (DR-48). A
-power-on reset generator meets this.
+Registers). A round or a partly received buffer that is under way keeps the old own id or ``SLOT_BASE`` until it ends,
+and a new active mask applies at once to the flags that receive holds. From release 1.5 this also holds for an engine
+that a ``CTRL`` write started just before an APB reset (review case DR-33). With release 1.4 and earlier, a write to
+``DEVICE``, ``SLOT_BASE`` or a map in the first cycle after an APB pulse of no edge could be taken while such an engine
+ran, which the sequence above, polling ``STATUS`` first, never meets. After power-up and after scan, ``clk`` must run
+while ``presetn`` is asserted, or ``presetn`` must span at least one ``pclk`` edge, or a map refusal left in the flops
+can stay until an engine is enabled (DR-48). A power-on reset generator meets this.
 
 Scan
 ----

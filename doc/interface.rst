@@ -251,7 +251,8 @@ until it leaves (``FIGURE dispatch_latency_cycles``). A buffer release is insert
    * - 44:43
      - contribution count minus one: number of distinct physical experts in the mask, minus one
    * - 47:45
-     - own device id (``DEVICE``)
+     - own device id (``DEVICE``): for types 0 and 1 the one that the round's first chunk left with, or dispatch's
+       copy for a round end with no chunk, and for type 2 the one that receive started with
 
 The mask is the OR of ``1 << EXPERT_MAP[e]`` over the four logical experts, so a repeated expert or a map that joins
 two logical experts gives a count below 4. For types 1 and 2, data and scale are 0.
@@ -301,16 +302,20 @@ Receive-in
    * - 31:20
      - reserved, ignored
 
-A data row is written to row ``{SLOT_BASE[sender], slot, beat}`` of the buffer named in the header. Its scale goes to a
-flop array beside the buffer, and header fields go to a slot table. The rows of a chunk take one slot. When beat 3
-arrives, the slot table takes that beat's token slot, count and local expert mask, and the slot is marked used for the
-local experts of that mask.
+A data row is written to row ``{SLOT_BASE[sender], slot, beat}`` of the buffer named in the header. Each buffer takes
+receive's copy of ``SLOT_BASE`` while it holds no row and keeps it until its drain ends, so rows written before receive
+starts again with another ``SLOT_BASE`` are drained from where they lie. A row's scale goes to a flop array beside the
+buffer, and header fields go to a slot table. The rows of a chunk take one slot. When beat 3 arrives, the slot table
+takes that beat's token slot, count and local expert mask, and the slot is marked used for the local experts of that
+mask.
 
-A buffer is complete when every active device (``DEVICE`` mask) has written its completion flag for it. It is then
-drained: for each local expert 0 to 3 in turn, every used slot of that expert in ascending order of ``{sender, slot}``
-(the prefix sum over the 16-slot bitmap gives each slot's place in the batch), beats 0 to 3. The drain ends once its
-last row has been read from the slot buffer, while up to two of its rows may still wait at expert-out. The flags and
-bitmap are then cleared, the buffer is free, and receive asks dispatch to send a release of it.
+A buffer is complete when every active device (``DEVICE`` mask) has written its completion flag for it. A start of
+receive applies its new mask to the flags already held, so a buffer whose flags cover the new mask is complete then.
+When both are, the one that took its first flag first goes first. A complete buffer is drained: for each local expert 0
+to 3 in turn, every used slot of that expert in ascending order of ``{sender, slot}`` (the prefix sum over the 16-slot
+bitmap gives each slot's place in the batch), beats 0 to 3. The drain ends once its last row has been read from the slot
+buffer, while up to two of its rows may still wait at expert-out. The flags and bitmap are then cleared, the buffer is
+free, and receive asks dispatch to send a release of it.
 
 Buffers drain in the order of their rounds, so a buffer that completes while the other is complete or draining waits for
 it. This order holds for senders that reuse a buffer only after its release. A sender that writes a buffer again before
@@ -458,18 +463,25 @@ read-only register changes nothing and completes without error.
 
 Bits outside the listed fields read as 0 and ignore writes.
 
-The ``clk`` engines read copies of ``DEVICE``, ``SLOT_BASE`` and the expert map, which are loaded when the engine's
-synchronized enable rises. A write to ``EXPERT_MAP`` is refused with ``apb_pslverr`` while ``CTRL[0]`` is set or
-dispatch is not idle. A write to ``SLOT_BASE`` is refused while ``CTRL[1]`` is set or receive is not idle. A write to
-``DEVICE`` is refused while any enable is set or any engine is not idle. A refused write changes nothing. The map
-copies in ``clk`` therefore change only while their engine is stopped and empty.
+The ``clk`` engines read copies of ``DEVICE``, ``SLOT_BASE`` and the expert map, which are loaded when the engine
+starts. Dispatch copies the expert map, the own id and the active mask, and receive copies ``SLOT_BASE``, the active
+mask and the own id that its releases carry. A write to ``EXPERT_MAP`` is refused with ``apb_pslverr`` while ``CTRL[0]``
+is set or dispatch is not idle. A write to ``SLOT_BASE`` is refused while ``CTRL[1]`` is set or receive is not idle. A
+write to ``DEVICE`` is refused while any enable is set or any engine is not idle. A refused write changes nothing. The
+copies in ``clk`` therefore change only while their engine is stopped and holds no beat. A round under way at a start
+keeps its own id until its round end has left, and a buffer that holds rows keeps its ``SLOT_BASE`` until it has drained
+(Dispatch-out, Receive-in).
 
-An engine reads as idle in ``STATUS`` when it is stopped, holds no beat and its synchronized enable is low. ``STATUS``
-reads 0 while the core is in reset. After a write that sets an enable, the engine also counts as not idle for the
-refusal until ``STATUS`` has shown it busy once. An enable that is set and cleared again before ``STATUS`` follows still
-refuses map writes until the engine has stopped. A release that receive sends keeps dispatch busy until it has left,
-also while dispatch is stopped, so a map write can be refused after ``STATUS`` showed dispatch idle, and is then
-repeated.
+An engine reads as idle in ``STATUS`` when it is stopped, holds no beat and its synchronized enable is low. Dispatch
+holds a beat while a token beat, a chunk that it has started or a release is on its way to dispatch-out. Receive holds
+one while a beat waits to be written, a buffer is complete or draining, a row waits at expert-out or a release waits for
+dispatch. Combine holds one while an update or a finished row is in its pipeline or waits at combine-out. A partly
+received buffer, an open round and a partly summed row keep no engine busy, so ``STATUS`` reaches 0x7 once the enables
+are clear, and they go on when their engine starts again. ``STATUS`` reads 0 while the core is in reset. After a write
+that sets an enable, the engine also counts as not idle for the refusal until ``STATUS`` has shown it busy once. An
+enable that is set and cleared again before ``STATUS`` follows still refuses map writes until the engine has stopped. A
+release that receive sends keeps dispatch busy until it has left, also while dispatch is stopped, so a map write can be
+refused after ``STATUS`` showed dispatch idle, and is then repeated.
 
 Events (discarded writes, sequence errors) are counted in ``clk`` and passed to ``pclk`` by a request and acknowledge
 handshake, which adds the counts and sets the sticky status bits. Two events in consecutive cycles are both counted. The
@@ -483,8 +495,11 @@ Enables and idle
 ----------------
 
 An engine starts when its synchronized enable rises after it was seen low since the last core reset. An enable set while
-the core is in reset starts nothing until it is cleared and set again after the reset. When its enable falls, it stops
-at a boundary and its input ready falls:
+the core is in reset starts nothing until it is cleared and set again after the reset. Dispatch and receive start only
+once they hold no beat, so an enable set again while an engine still finishes a chunk, a drain or a release starts it
+after that, with the copies of that moment. They do not start from P2 of an APB reset until P(m+5), as seen in ``clk``
+through a synchronizer, because the registers take their defaults at P4 while the fall of the enables is still on its
+way to ``clk`` (Resets). When its enable falls, it stops at a boundary and its input ready falls:
 
 - dispatch finishes the chunk that it has started, then holds ``tok_ready`` low;
 - receive holds ``rcv_ready`` low at once, but its drain goes on: a buffer that is complete, or that the rows and
@@ -598,10 +613,12 @@ on are clear. This holds for every pulse length and every phase of a ``CTRL`` wr
   With all three engines enabled and no traffic, ``STATUS`` shows them idle from P7 or from P8, depending on the
   phase of ``clk`` against ``pclk``. A ``DEVICE`` write at P(m+5) is therefore refused for m = 0 and 1, taken for
   m = 3, and for m = 2 either refused or taken, as ``apb_pslverr`` tells (review case DR-31);
-- a ``CTRL`` write whose setup phase ends at P2 sets the enable at P3, and the reset clears it at P4. The engine runs
-  for that one ``pclk`` period, and it counts as busy from P3 until ``STATUS`` has shown it busy and then idle again.
-  The first edge of the state reset keeps that count whatever ``STATUS`` shows, because ``STATUS`` follows the core
-  two ``pclk`` edges late. It does not show the start until P6 and may show the end of an earlier run before that;
+- a ``CTRL`` write whose setup phase ends at P2 sets the enable at P3, and the reset clears it at P4. The engine does
+  not start, since no engine starts during the reset (Enables and idle), but it counts as busy from P3 until
+  ``STATUS`` has shown it busy and then idle again. The first edge of the state reset keeps that count whatever
+  ``STATUS`` shows, because ``STATUS`` follows the core two ``pclk`` edges late. It does not show the enable until P6
+  and may show the end of an earlier run before that. A ``CTRL`` write whose setup phase ends at P1 may start its
+  engine or not, and the same count covers it;
 - a ``CTRL`` write whose setup phase ends at P3 to P(m+4) is refused, so no engine starts and the rules above decide
   alone.
 

@@ -81,8 +81,10 @@ beat changes its latency.
 Receive
 ~~~~~~~
 
-A remote write carries one 256-bit row and its scale. Each slot buffer holds 8 senders by 2 slots by 4 beats, which
-is 64 rows, and the row address is ``{SLOT_BASE[sender], slot, beat}``.
+A remote write carries one 256-bit row and its scale. Each slot buffer holds 8 senders by 2 slots by 4 beats, which is
+64 rows, and the row address is ``{SLOT_BASE[sender], slot, beat}``. Each buffer holds its own copy of ``SLOT_BASE``,
+which follows receive's copy while the buffer holds no row, so that rows written before a start are read back from where
+they lie.
 
 .. list-table:: Receive stages
    :header-rows: 1
@@ -151,9 +153,10 @@ write-back, then lane read, then readout. A return to a token whose row is still
 Configuration
 ~~~~~~~~~~~~~
 
-The APB registers are on ``pclk``. The maps are copied into ``clk`` registers when an engine's synchronized enable
-rises, and ``clk`` logic reads only the copies. Events are counted in ``clk`` and passed to ``pclk`` by a request and
-acknowledge handshake with sticky status bits.
+The APB registers are on ``pclk``. The maps are copied into ``clk`` registers when an engine starts, that is when its
+synchronized enable rises and it holds no beat, and ``clk`` logic reads only the copies. Dispatch keeps the own id of an
+open round beside its copy, and receive keeps an own id of its own for the releases. Events are counted in ``clk`` and
+passed to ``pclk`` by a request and acknowledge handshake with sticky status bits.
 
 Memories
 --------
@@ -229,8 +232,10 @@ What a reset of one domain alone does to every beat in flight:
 Crossings between the domains:
 
 - The enables reach ``clk`` through two-flop synchronizers (``dce_sync``). The maps, ``DEVICE`` and ``SLOT_BASE``
-  are loaded into their ``clk`` copies without a synchronizer when the synchronized enable rises. They are steady at
-  that time, because a write to them is refused while their engine is enabled or not idle.
+  are loaded into their ``clk`` copies without a synchronizer when an engine starts. They are steady at that time,
+  because a write to them is refused while their engine is enabled or not idle, and no engine starts from the second
+  edge of an APB reset until one edge after its state reset, which a synchronized hold from the APB reset
+  synchronizer tells the core.
 - Idle flags reach ``pclk`` through synchronizers for ``STATUS`` and for the refusal of map writes.
 - Event counts cross by request and acknowledge, with the counts held steady while the request is up.
 - Each reset is passed into the other domain as a notice that stays asserted until its echo returns.
