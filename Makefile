@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts grt route final gds handoff signoff place-ci picture clock-report clean-flow FORCE
 
-all: gds handoff
+all: part-handoff grade-handoff
 
 # STAGE STAMPS
 # A stamp is rewritten only when the content of its stage's inputs changes, and each stage's result
@@ -46,7 +46,8 @@ all: gds handoff
 STAMP = python3 $(CURDIR)/flow/stamp.py
 TOOL_VALUES := --value "$(SYNTHESIS_EXE) $(PLACE_ROUTE_EXE) $(FLOW_HOME)"
 
-# The ECO's hand-off runs these rules on its own folders with HANDOFF_ONLY set, and must not reach the stages.
+# A hand-off of a database that these stages did not build runs these rules with HANDOFF_ONLY set, and must not
+# reach the stages.
 HANDOFF_AFTER ?= $(STAMPS)/final
 
 ifndef HANDOFF_ONLY
@@ -246,44 +247,6 @@ $(REPORTS)/clock_%.rpt: $(RESULTS)/6_final.gds flow/clock_report.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_$* CORNERS=$* \
 		REPORT_SDC=$(SDC) REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_FILE=$@ > /dev/null
 
-# SIGN-OFF
-# The three levels are signed off side by side: the released layout of run 15 (dce), release 1.2's ECO of it
-# (dce_eco) and release 1.3's ECO of that (dce_eco2). The block's own checks and the hand-off run on the last.
-# Any failure fails the target. The hand-off reports of the drop and the measured figures are written again
-# from their results. Each sign-off command stands on a line of its own, so that 'make -n' only prints it.
-SIGNOFF_FAILED := $(BUILD)/signoff.failed
-SIGNOFF_ARGS ?=
-ECO_SIGNOFF_ARGS ?=
-ECO2_SIGNOFF_ARGS ?=
-# Three runs at 5 cores each, beside a CI run and an equivalence job, took 43 GB, and the kernel stopped one of them.
-# At 4 cores each they run fewer tools at once and leave more room on the 48 GB machine.
-SIGNOFF_CORES ?= 4
-SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
-
-.PHONY: signoff-dce signoff-eco signoff-eco2
-
-signoff: gds eco eco2 eco2-handoff
-	rm -f $(SIGNOFF_FAILED)
-	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) eco-equivalence || touch $(SIGNOFF_FAILED)
-	$(MAKE) eco2-equivalence || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -j 3 signoff-dce signoff-eco signoff-eco2
-	$(MAKE) eco2-checks || touch $(SIGNOFF_FAILED)
-	$(MAKE) eco2-handoff || touch $(SIGNOFF_FAILED)
-	test ! -f $(SIGNOFF_FAILED)
-
-signoff-dce:
-	signoff run signoff/dce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/dce.log 2>&1 || touch $(SIGNOFF_FAILED)
-	tail -3 $(SIGNOFF_LOGS)/dce.log
-
-signoff-eco:
-	signoff run signoff/dce_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/dce_eco.log 2>&1 || touch $(SIGNOFF_FAILED)
-	tail -3 $(SIGNOFF_LOGS)/dce_eco.log
-
-signoff-eco2:
-	signoff run signoff/dce_eco2.toml -j $(SIGNOFF_CORES) $(ECO2_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/dce_eco2.log 2>&1 || touch $(SIGNOFF_FAILED)
-	tail -3 $(SIGNOFF_LOGS)/dce_eco2.log
-
 # CHECKS
 # The flow through placement fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or cell, or an open supply, in either mode.
@@ -349,10 +312,7 @@ clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR) $(FLOORPLAN_DIR) $(STAMPS)
 
 -include checks.mk
-include eco.mk
-include eco2.mk
-include 1g2.mk
-include eco3.mk
+include release16.mk
 
 # PROTOCOL MODELS
 # Outside CI: the Murphi models of the receive protocol and the combine pipeline.

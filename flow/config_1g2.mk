@@ -32,6 +32,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 0
 export POST_FLOORPLAN_TCL = $(DCE_ROOT)/flow/scan_swap.tcl
+# Setup repair here and at global route aims 15 ps above zero. With no margin, run 25 kept 1.1 ps after routing on
+# the combine adders' align stage, which detailed routing and extraction move by about 10 ps.
+export SETUP_SLACK_MARGIN = 15
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

@@ -159,7 +159,8 @@ foreach domain [lsort [dict keys $domains]] {
 }
 
 # SYNCHRONIZER STAGES NEVER END A CHAIN
-# A chain's last flop drives scan_out, and a synchronizer stage must feed only its next stage.
+# A chain's last flop drives scan_out, so no synchronizer stage ends a chain. In mid-chain a stage also drives the
+# next flop's scan input.
 set stitched {}
 foreach chain $chains {
   lassign $chain domain flops

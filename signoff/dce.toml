@@ -1,20 +1,41 @@
-# Sign-off configuration of the dce block. The limits come from the specification's locked file;
-# everything below follows the implementation.
+# Sign-off configuration of the 1.1 GHz part, release 1.6's layout (run 24). The limits come from the specification's
+# locked file; everything below follows the implementation. The design is the copy of rtl/ and tb/ with every patch
+# in eco/ that release16.mk builds in build/release16.
 include = "signoff/dce.limits.toml"
-design = "design.json"
+design = "build/release16/design.json"
 
-# The clocks check ran 3,599 s of its 3,600 s time-out on run 12 and 6,134 s of 7,200 s on run 15. Patience
-# multiplies every time-out.
-patience = 3
+# The clocks check ran up to 6,402 s beside other sign-off runs. Patience multiplies every time-out.
+patience = 4
 
 [vars]
 stage = "6_final"   # -D stage=3_place judges the placed layout
-results = "build/flow/results/asap7/dce/base"
+results = "build/flow-part/results/asap7/dce/base"
+reference = "build/flow/results/asap7/dce/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
 def = "$results/$stage.def"
 gds = "$results/6_final.gds"
+
+# FROZEN
+# Both parts are drop-in replacements for the released ones, so the outline, ports, pins, pin order and the supply
+# straps on M9 stay those of run 15, which runs 16, 17 and 21 to 23 kept too. Placement, clock tree and routing are
+# the new layout's own.
+[frozen]
+start = "$reference/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M9"]
+reason = "the new layout takes the released part's place in the same quadrant, so its abstract must match"
+
+# LATENCY
+# The released part sends a dispatch-out beat 3 cycles after its token-in beat, and the new layout must do the same.
+[[goal]]
+figure = "bench_min_dispatch_latency_cycles"
+min = 3
+
+[[goal]]
+figure = "bench_max_dispatch_latency_cycles"
+max = 3
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -138,8 +159,8 @@ reason = "APB reset, asserted asynchronously into the first stage only and relea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.enable", "u_core_control.idle_report", "u_event_crossing.apb_reset_notice_n", "u_event_crossing.core_reset_notice_n", "u_event_crossing.u_apb_reset_sync.sync_out", "u_event_crossing.u_core_reset_sync.sync_out", "u_event_crossing.u_sink.acknowledge", "u_event_crossing.u_source.request"]
-reason = "engine enables to clk, idle status to pclk, reset notices and their echoes, and the event request and acknowledge, each a level held until the far side has seen it"
+from = ["u_apb_regs.enable", "u_apb_regs.start_allowed", "u_core_control.idle_report", "u_event_crossing.apb_reset_notice_n", "u_event_crossing.core_reset_notice_n", "u_event_crossing.u_apb_reset_sync.sync_out", "u_event_crossing.u_core_reset_sync.sync_out", "u_event_crossing.u_sink.acknowledge", "u_event_crossing.u_source.request"]
+reason = "engine enables and the APB reset's start hold to clk, idle status to pclk, reset notices and their echoes, and the event request and acknowledge, each a level held until the far side has seen it"
 
 [[crossing]]
 scheme = "qualified"
@@ -150,42 +171,108 @@ reason = "error counts held stable from the request until its acknowledge, and c
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.slot_base", "u_apb_regs.expert_map", "u_apb_regs.device_id", "u_apb_regs.active_devices"]
-to = ["u_core_control.receive_slot_base", "u_core_control.dispatch_expert_map", "u_core_control.dispatch_device_id", "u_core_control.dispatch_active_devices", "u_core_control.receive_active_devices"]
-reason = "configuration copied into clk only on the synchronised rise of an engine's enable, and refused for writes while the enable is set or the engine is busy"
+to = ["u_core_control.receive_slot_base", "u_core_control.dispatch_expert_map", "u_core_control.dispatch_device_id", "u_core_control.dispatch_active_devices", "u_core_control.receive_active_devices", "u_core_control.receive_device_id"]
+reason = "configuration copied into clk only when an engine starts, with its synchronised enable set and the synchronised APB reset hold clear, and refused for writes while the enable is set or the engine is busy"
 
 # FAULTS
+# The faults are written against rtl/ or the ECOs' copies, so each is applied to the copy in build/release16/src.
 [[fault]]
-patch = "tests/cases/fault_readout_path.patch"
+name = "readout_path"
+build = "scripts/apply_fault.sh tests/cases/fault_readout_path.patch build/release16/src"
 fails = "bench:run/test=workload"
 
 [[fault]]
-patch = "tests/cases/fault_inflight_span.patch"
+name = "inflight_span"
+build = "scripts/apply_fault.sh tests/cases/fault_inflight_span.patch build/release16/src"
 fails = "bench:run/test=combine"
 
 [[fault]]
-patch = "tests/cases/fault_scale_range.patch"
+name = "scale_range"
+build = "scripts/apply_fault.sh tests/cases/fault_scale_range.patch build/release16/src"
 fails = "bench:run/test=dispatch"
 
 [[fault]]
-patch = "tests/cases/fault_reset_order.patch"
+name = "reset_order"
+build = "scripts/apply_fault.sh tests/cases/fault_reset_order.patch build/release16/src"
 fails = "bench:run/test=reset_phases"
 
 [[fault]]
-patch = "tests/cases/fault_write_slot.patch"
+name = "write_slot"
+build = "scripts/apply_fault.sh tests/cases/fault_write_slot.patch build/release16/src"
 fails = "bench:run/test=combine"
 
 [[fault]]
-patch = "tests/cases/fault_expert_sender.patch"
+name = "expert_sender"
+build = "scripts/apply_fault.sh tests/cases/fault_expert_sender.patch build/release16/src"
 fails = "bench:run/test=protocol"
 
 [[fault]]
-patch = "tests/cases/fault_release_order.patch"
+name = "release_order"
+build = "scripts/apply_fault.sh tests/cases/fault_release_order.patch build/release16/src"
 fails = "bench:run/test=protocol"
 
 [[fault]]
-patch = "tests/cases/fault_round_end.patch"
+name = "round_end"
+build = "scripts/apply_fault.sh tests/cases/fault_round_end.patch build/release16/src"
 fails = "bench:run/test=protocol"
 
 [[fault]]
-patch = "tests/cases/fault_map_refusal.patch"
+name = "map_refusal"
+build = "scripts/apply_fault.sh tests/cases/fault_map_refusal.patch build/release16/src"
 fails = "bench:run/test=registers"
+
+[[fault]]
+name = "reset_short"
+build = "scripts/apply_fault.sh tests/cases/fault_reset_short_release16.patch build/release16/src"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "apb_refusal"
+build = "scripts/apply_fault.sh tests/cases/fault_apb_refusal.patch build/release16/src"
+fails = "bench:run/test=apb_reset"
+
+[[fault]]
+name = "busy_reset"
+build = "scripts/apply_fault.sh tests/cases/fault_busy_reset.patch build/release16/src"
+fails = "bench:run/test=apb_reset"
+
+[[fault]]
+name = "busy_decay"
+build = "scripts/apply_fault.sh tests/cases/fault_busy_decay.patch build/release16/src"
+fails = "bench:run/test=apb_reset"
+
+# The faults of release 1.6's copies, one for each rule of DR-52 to DR-56.
+[[fault]]
+name = "copy_start"
+build = "scripts/apply_fault.sh tests/cases/fault_copy_start.patch build/release16/src"
+fails = "bench:run/test=receive"
+
+[[fault]]
+name = "release_sender"
+build = "scripts/apply_fault.sh tests/cases/fault_release_sender.patch build/release16/src"
+fails = "bench:run/test=protocol"
+
+[[fault]]
+name = "buffer_base"
+build = "scripts/apply_fault.sh tests/cases/fault_buffer_base.patch build/release16/src"
+fails = "bench:run/test=receive"
+
+[[fault]]
+name = "rejudge"
+build = "scripts/apply_fault.sh tests/cases/fault_rejudge.patch build/release16/src"
+fails = "bench:run/test=receive"
+
+[[fault]]
+name = "round_sender"
+build = "scripts/apply_fault.sh tests/cases/fault_round_sender.patch build/release16/src"
+fails = "bench:run/test=dispatch"
+
+[[fault]]
+name = "start_hold"
+build = "scripts/apply_fault.sh tests/cases/fault_start_hold.patch build/release16/src"
+fails = "bench:run/test=dispatch"
+
+[[fault]]
+name = "drain_order"
+build = "scripts/apply_fault.sh tests/cases/fault_drain_order.patch build/release16/src"
+fails = "bench:run/test=receive"
