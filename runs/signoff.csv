@@ -1,19 +1,19 @@
 name,figure,value
 dce,bench_combine_sustained_pct,99.5
 dce,bench_dispatch_latency_cycles,3
-dce,cell_area_um2,8820.54
+dce,cell_area_um2,8827.23
 dce,core_area_um2,32543.9
 dce,die_area_um2,34215.8
-dce,excepted_endpoints,1060
+dce,excepted_endpoints,1076
 dce,exceptions,14
-dce,hold_slack_ns,0.01375
+dce,hold_slack_ns,0.013229
 dce,max_delays_ns,0.909
 dce,period_ns,0.909
-dce,power_mw,91.7841
-dce,setup_slack_ns,0.043626
-dce,synth_cells,47606
-dce,timed_endpoints,52378
-dce,wire_length_um,659515
+dce,power_mw,91.0463
+dce,setup_slack_ns,0.041043
+dce,synth_cells,47390
+dce,timed_endpoints,52626
+dce,wire_length_um,649704
 dce_1g2,bench_combine_sustained_pct,99.5
 dce_1g2,bench_dispatch_latency_cycles,3
 dce_1g2,cell_area_um2,8861.84

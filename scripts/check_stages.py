@@ -14,7 +14,7 @@ STA_SECONDS = 1800
 PIPELINES = {
     "dispatch": [
         ("token-in skid", r"^u_dispatch\.(gen_slice\[\d+\]\.u_data_skid|u_tag_skid|u_route_skid|u_sequencer)\."),
-        ("block scale and header", r"^u_dispatch\.(gen_stage_group\[\d+\]\.group_|stage_|u_header\.held_)"),
+        ("block scale and header", r"^u_dispatch\.(gen_stage_group\[\d+\]\.group_|stage_|u_header\.(held_|round_))"),
         ("converters", r"^u_dispatch\.u_output\."),
     ],
     "combine": [
