@@ -352,7 +352,15 @@
      logic         row_update;
      logic         slot_update;
      logic         update_buffer;
-@@ -121,6 +124,7 @@
+@@ -56,6 +59,7 @@
+     logic         drain_start_buffer;
+     logic         drain_end;
+     logic         drain_buffer;
++    logic [1:0]   base_buffer;
+     logic [15:0]  read_match;
+     logic [4:0]   read_match_buffer;
+     logic [6:0]   table_entry;
+@@ -121,6 +125,7 @@
          .reset_state_n       (reset_state_n),
          .slot_base           (slot_base),
          .active_devices      (active_devices),
@@ -360,7 +368,7 @@
          .beat_valid          (beat_valid),
          .header              (beat_header),
          .row_sender          (beat_row_sender),
-@@ -133,6 +137,7 @@
+@@ -133,6 +138,7 @@
          .drain_buffer        (drain_buffer),
          .sram_write          (sram_write),
          .write_row           (write_row),
@@ -368,11 +376,12 @@
          .row_update          (row_update),
          .slot_update         (slot_update),
          .update_buffer       (update_buffer),
-@@ -176,12 +181,14 @@
+@@ -176,12 +182,15 @@
      );
  
      // DRAIN
-+    assign drain_base = drain_buffer ? buffer_base[1] : buffer_base[0];
++    assign drain_base[11:0] = base_buffer[0] ? buffer_base[1][11:0] : buffer_base[0][11:0];
++    assign drain_base[23:12] = base_buffer[1] ? buffer_base[1][23:12] : buffer_base[0][23:12];
 +
      dce_receive_drain u_drain (
          .clk                (clk),
@@ -384,7 +393,15 @@
          .used               (used),
          .complete           (complete),
          .oldest_complete    (oldest_complete),
-@@ -210,8 +217,8 @@
+@@ -192,6 +201,7 @@
+         .drain_start_buffer (drain_start_buffer),
+         .drain_end          (drain_end),
+         .drain_buffer       (drain_buffer),
++        .base_buffer        (base_buffer),
+         .read_match         (read_match),
+         .read_match_buffer  (read_match_buffer),
+         .read_select        (read_select),
+@@ -210,8 +220,8 @@
      // SLOT BUFFERS
      // Only the draining buffer is read, and writes to it are discarded, so each
      // macro sees either the write stage or the drain in any cycle.
@@ -395,6 +412,32 @@
  
      dce_sram_64x256 u_slot_buffer_0 (
          .clk        (clk),
+--- a/rtl/dce_receive_drain.sv
++++ b/rtl/dce_receive_drain.sv
+@@ -15,6 +15,7 @@
+     output logic         drain_start_buffer,
+     output logic         drain_end,
+     output logic         drain_buffer,
++    output logic [1:0]   base_buffer,         // copies of drain_buffer for the slot base select, one for each 12 bits
+     output logic [15:0]  read_match,          // one-hot {sender, slot}
+     output logic [4:0]   read_match_buffer,   // copies of the draining buffer for the table selects
+     output logic [1:0]   read_select,
+@@ -190,6 +191,7 @@
+         if (!reset_state_n) begin
+             drain_active <= 1'b0;
+             drain_buffer <= 1'b0;
++            base_buffer <= 2'b00;
+             match_buffer <= 5'b00000;
+             batch_done <= 1'b0;
+             batch_row <= '0;
+@@ -200,6 +202,7 @@
+         end else if (drain_start) begin
+             drain_active <= 1'b1;
+             drain_buffer <= drain_start_buffer;
++            base_buffer <= {2{drain_start_buffer}};
+             match_buffer <= {5{drain_start_buffer}};
+             batch_done <= !(|start_nonempty);
+             batch_row <= '0;
 --- a/rtl/dce_receive_write.sv
 +++ b/rtl/dce_receive_write.sv
 @@ -5,6 +5,7 @@

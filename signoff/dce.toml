@@ -1,4 +1,4 @@
-# Sign-off configuration of the 1.1 GHz part, release 1.6's layout (run 24). The limits come from the specification's
+# Sign-off configuration of the 1.1 GHz part, release 1.6's layout (run 27). The limits come from the specification's
 # locked file; everything below follows the implementation. The design is the copy of rtl/ and tb/ with every patch
 # in eco/ that release16.mk builds in build/release16.
 include = "signoff/dce.limits.toml"

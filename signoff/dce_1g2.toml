@@ -1,4 +1,4 @@
-# Sign-off configuration of the 1.2 GHz grade, release 1.6's layout at 833 ps (run 25). The limits are the grade's
+# Sign-off configuration of the 1.2 GHz grade, release 1.6's layout at 833 ps (run 28). The limits are the grade's
 # locked file; everything else follows dce.toml, apart from the grade's design file (the core clock at 833 ps and the
 # bench run at that period), constraints and layout.
 include = "signoff/dce_1g2.limits.toml"
