@@ -14,7 +14,7 @@ REL16_RTL_FILES := $(addprefix $(REL16_SOURCES)/rtl/,$(notdir $(wildcard $(CURDI
 REL16_PERIOD_1G2_NS := 0.833
 
 .PHONY: release16-sources reference part part-handoff part-checks part-pictures part-place-ci part-equivalence \
-	grade grade-handoff grade-checks grade-pictures grade-place-ci signoff-part signoff-grade
+	part-paths grade grade-handoff grade-checks grade-pictures grade-place-ci grade-paths signoff-part signoff-grade
 
 # SOURCES
 # The design file is the released one with the patched copies of rtl/ and tb/. The grade's adds its core period, and
@@ -89,6 +89,16 @@ part-checks: part reference part-handoff
 part-pictures: part
 	$(MAKE) --no-print-directory pictures $(PART_OVERRIDES) PICTURES=$(REL16)/pictures-part PICTURE_RUN="run $(PART_RUN)"
 
+# The core's report latency, on which the map refusal after longer presetn pulses rests, is held on the routed
+# crossings (review case DR-49).
+part-paths: part scripts/core_report.tcl
+	mkdir -p $(REL16)/paths-part
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PART_RESULTS)/6_final.def SPEF_FILE=$(PART_RESULTS)/6_final.spef \
+		SDC_FILE=$(CONSTRAINTS)/dce_func.sdc $(OPENROAD_VIEWER) -exit -no_init -threads 4 scripts/core_report.tcl \
+		> $(REL16)/paths-part/core_report.log 2>&1 || (tail -3 $(REL16)/paths-part/core_report.log; exit 1)
+	grep -q "^CORE REPORT DONE" $(REL16)/paths-part/core_report.log
+	grep "^CORE REPORT" $(REL16)/paths-part/core_report.log
+
 # 1.2 GHZ GRADE
 # Synthesis runs against the 909 ps constraints, as for the part. At 833 ps it built adders whose subtract control
 # broke the fanout target, and its register copies broke sign-off's comparison with the RTL (runs 18 and 19).
@@ -119,6 +129,14 @@ grade-checks: grade reference grade-handoff
 		CHECKS_SDC="$(CONSTRAINTS)/dce_1g2_func.sdc" CHECKS_SETTINGS=flow/config_1g2.mk \
 		CHECKS_WORK="$(CURDIR)/build/checks-grade" scripts/checks.sh
 
+grade-paths: grade scripts/core_report.tcl
+	mkdir -p $(REL16)/paths-grade
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(GRADE_RESULTS)/6_final.def SPEF_FILE=$(GRADE_RESULTS)/6_final.spef \
+		SDC_FILE=$(CONSTRAINTS)/dce_1g2_func.sdc $(OPENROAD_VIEWER) -exit -no_init -threads 4 scripts/core_report.tcl \
+		> $(REL16)/paths-grade/core_report.log 2>&1 || (tail -3 $(REL16)/paths-grade/core_report.log; exit 1)
+	grep -q "^CORE REPORT DONE" $(REL16)/paths-grade/core_report.log
+	grep "^CORE REPORT" $(REL16)/paths-grade/core_report.log
+
 grade-pictures: grade
 	$(MAKE) --no-print-directory pictures $(GRADE_OVERRIDES) PICTURES=$(REL16)/pictures-grade PICTURE_RUN="run $(GRADE_RUN)"
 
@@ -145,6 +163,7 @@ signoff-part: part reference
 		|| touch $(PART_BUILD)/signoff.failed
 	tail -3 $(SIGNOFF_LOGS)/dce.log
 	$(MAKE) --no-print-directory part-checks || touch $(PART_BUILD)/signoff.failed
+	$(MAKE) --no-print-directory part-paths || touch $(PART_BUILD)/signoff.failed
 	$(MAKE) --no-print-directory part-handoff || touch $(PART_BUILD)/signoff.failed
 	test ! -f $(PART_BUILD)/signoff.failed
 
@@ -155,5 +174,6 @@ signoff-grade: grade reference
 		|| touch $(GRADE_BUILD)/signoff.failed
 	tail -3 $(SIGNOFF_LOGS)/dce_1g2.log
 	$(MAKE) --no-print-directory grade-checks || touch $(GRADE_BUILD)/signoff.failed
+	$(MAKE) --no-print-directory grade-paths || touch $(GRADE_BUILD)/signoff.failed
 	$(MAKE) --no-print-directory grade-handoff || touch $(GRADE_BUILD)/signoff.failed
 	test ! -f $(GRADE_BUILD)/signoff.failed
