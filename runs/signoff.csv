@@ -1,19 +1,19 @@
 name,figure,value
 dce,bench_combine_sustained_pct,99.5
 dce,bench_dispatch_latency_cycles,3
-dce,cell_area_um2,8827.23
+dce,cell_area_um2,8778.88
 dce,core_area_um2,32543.9
 dce,die_area_um2,34215.8
 dce,excepted_endpoints,1076
 dce,exceptions,14
-dce,hold_slack_ns,0.013229
+dce,hold_slack_ns,0.00909
 dce,max_delays_ns,0.909
 dce,period_ns,0.909
-dce,power_mw,91.0463
-dce,setup_slack_ns,0.041043
-dce,synth_cells,47390
-dce,timed_endpoints,52626
-dce,wire_length_um,649704
+dce,power_mw,91.4325
+dce,setup_slack_ns,0.055323
+dce,synth_cells,47380
+dce,timed_endpoints,52634
+dce,wire_length_um,657765
 dce_1g2,bench_combine_sustained_pct,99.5
 dce_1g2,bench_dispatch_latency_cycles,3
 dce_1g2,cell_area_um2,8861.84
