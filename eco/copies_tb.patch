@@ -55,7 +55,7 @@
      // SHORT RESETS
      // Combine-out is held for a few cycles, so that the readout has a beat waiting behind its full output
      // register, and the reset falls when every interface carries a beat. A longer hold would stall return-in
-@@ -1888,6 +1922,141 @@
+@@ -1888,6 +1922,144 @@
          check_error_counts();
      endtask
  
@@ -113,12 +113,13 @@
 +    // START HOLD ACROSS AN APB RESET
 +    // Own id 5 and every expert on expert 31 of device 7, a peer. A chunk waits at dispatch-out while CTRL is
 +    // cleared and set again, so the start waits for the chunk to leave, and beat 0 of the next chunk stays offered.
-+    // presetn then falls across one pclk edge, and dsp_ready rises at the clk edge that follows the given number of
-+    // clk cycles past P2. The chunk thus leaves while the start hold is on its way to clk, around P4, where the
-+    // registers take their defaults, or while the fall of the enable is on its way. Dispatch must stay stopped until
-+    // CTRL is set again after the reset, so the waiting chunk and the next one leave with own id 5 and the mask of
-+    // expert 31.
-+    task automatic start_hold_case(int offset);
++    // presetn then falls across one pclk edge or none, and dsp_ready rises at the clk edge that follows the given
++    // number of clk cycles past P2. The chunk thus leaves while the start hold is on its way to clk, around P4,
++    // where the registers take their defaults, or while the fall of the enable is on its way. Dispatch must stay
++    // stopped until CTRL is set again after the reset, so the waiting chunk and the next one leave with own id 5 and
++    // the mask of expert 31. A pulse across no edge passes the synchronizer's stages as a single low cycle each, so
++    // the hold must stay on while one stage is high again and a later one not yet low.
++    task automatic start_hold_case(int offset, int edges);
 +        logic [31:0] maps [8];
 +        int          messages_before;
 +        bit          watching;
@@ -149,7 +150,7 @@
 +            end
 +            begin
 +                fork
-+                    apb_reset_alone(1'b0);
++                    apb_reset_alone(1'b0, 32'd0, (edges == 0) ? 3.9 : 8.9);
 +                    begin
 +                        @(negedge presetn);
 +                        repeat (2) begin
@@ -169,8 +170,8 @@
 +            end
 +        join
 +        if (early_readies != 0) begin
-+            fail($sformatf("dsp_ready up %0d cycles after P2: tok_ready high for %0d cycles before CTRL was set again",
-+                           offset, early_readies));
++            fail($sformatf("%0d-edge pulse, dsp_ready up %0d cycles after P2: tok_ready high for %0d cycles before CTRL was set again",
++                           edges, offset, early_readies));
 +        end
 +        for (int k = 0; k < 8; k++) begin
 +            maps[k] = 32'h1F1F_1F1F;
@@ -182,13 +183,15 @@
 +        check_error_counts();
 +    endtask
 +
-+    // From P2 to at least nine cycles past P4 at either period.
++    // From P2 to at least nine cycles past P4 at either period, for pulses across one edge and across none.
 +    task automatic run_dispatch_start_hold();
 +        int failures_before;
 +        failures_before = failures;
 +        phase_name = "dispatch start held across an APB reset";
-+        for (int offset = 0; offset < 22; offset++) begin
-+            start_hold_case(offset);
++        for (int edges = 1; edges >= 0; edges--) begin
++            for (int offset = 0; offset < 22; offset++) begin
++                start_hold_case(offset, edges);
++            end
 +        end
 +        $display("%s: %s", phase_name, (failures == failures_before) ? "passed" : "FAILED");
 +        phase_name = "";
@@ -197,7 +200,7 @@
      // RECEIVE RUN
      task automatic run_receive();
          logic [31:0]  maps [8];
-@@ -2042,6 +2211,128 @@
+@@ -2042,6 +2214,128 @@
          check_error_counts();
      endtask
  
@@ -326,18 +329,18 @@
      function automatic void queue_peer_chunk(logic [2:0] sender, logic slot, logic buffer, logic [3:0] mask,
                                               int scale_base = -1, int token_slot = -1, int count = -1);
          logic [4:0] token;
-@@ -2380,6 +2671,33 @@
+@@ -2380,6 +2674,33 @@
          wait_register(STATUS, 32'h7, 32'h7, 400);
      endtask
  
 +    // A presetn pulse across one pclk edge, and a CTRL write whose setup phase ends at P6, the first cycle after the
 +    // reset, where it is decided as usual. The bench's copies of the registers and its event counts start again from
 +    // the defaults.
-+    task automatic apb_reset_alone(bit control_write, logic [31:0] control = 32'd0);
++    task automatic apb_reset_alone(bit control_write, logic [31:0] control = 32'd0, real rise_ns = 8.9);
 +        int first;
 +        int last_edge;
 +        presetn_changes.delete();
-+        add_pulse(presetn_changes, 1.1, 8.9);
++        add_pulse(presetn_changes, 1.1, rise_ns);
 +        first = apb_reset_model(last_edge);
 +        apb_steps.delete();
 +        if (control_write) begin
@@ -360,7 +363,7 @@
      // APB RESET EDGES
      // One access per presetn pulse, at every setup edge from P-1 to P(m+6). A write is followed by a read of the
      // same register, so that the read shows whether the write took effect before the reset returned the default.
-@@ -2721,6 +3039,38 @@
+@@ -2721,6 +3042,38 @@
          end
      endtask
  
@@ -399,7 +402,7 @@
      // RESET CASES
      // A fall or rise just before an edge is taken at that edge, and one just after at the next. A rise inside the
      // first flop's recovery and removal window is taken either way, which this bench, without delays, gives by
-@@ -2989,6 +3339,52 @@
+@@ -2989,6 +3342,52 @@
          check_error_counts();
      endtask
  
@@ -452,7 +455,7 @@
      // Every drain end asks for a release, also when the buffer drains again before its first release has left
      // because dispatch is inside a chunk. The device is alone, so its own flag completes a buffer.
      task automatic run_drain_twice();
-@@ -3287,8 +3683,15 @@
+@@ -3287,8 +3686,15 @@
  
          case (test_name)
              "workload": run_workload();
@@ -470,7 +473,7 @@
              "combine": run_combine();
              "backpressure": run_backpressure();
              "core_reset": run_core_reset();
-@@ -3305,9 +3708,13 @@
+@@ -3305,9 +3711,13 @@
                  run_reset_start();
                  run_reset_busy();
                  run_reset_stale();
