@@ -31,7 +31,7 @@ SLOT_BUFFER = re.compile(r"u_slot_buffer_(\d+)\b")
 SYNCHRONIZER_STAGE = re.compile(r"first_stage|second_stage")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PHYSICAL_CLASS = re.compile(r"WELLTAP|SPACER|ANTENNACELL|ENDCAP")
-PASS_THROUGH = {"BUF": ("A", 0), "HB": ("A", 0), "INV": ("A", 1)}
+PASS_THROUGH = {"BUF": ("A", 0), "HB": ("A", 0), "INV": ("A", 1), "CKINV": ("A", 1)}   # timing repair also uses CKINVDC
 DEF_ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 results = []
@@ -487,10 +487,11 @@ def check_chains(design, masters, chain_path):
         inversions = 0
         while last and last[0] != "PIN" and any(components[last[0]]["master"].startswith(prefix) for prefix in PASS_THROUGH):
             master = components[last[0]]["master"]
-            inversions += 1 if master.startswith("INV") else 0
+            inversions += next(step for prefix, (_, step) in PASS_THROUGH.items() if master.startswith(prefix))
             last = driver.get(pin_net.get((last[0], "A")))
         if last != (flops[-1], "QN") or inversions % 2:
-            problems.append(f"{label}: scan_out[{index}] is driven by {describe(last)}, not {flops[-1]}/QN")
+            problems.append(f"{label}: scan_out[{index}] is driven by {describe(last)} through {inversions} "
+                            f"inverters, not by {flops[-1]}/QN through an even number")
         if SYNCHRONIZER_STAGE.search(flops[-1]):
             problems.append(f"{label} ends on the synchronizer stage {flops[-1]}")
 

@@ -11,7 +11,7 @@ FANOUT_LIMIT = 32              # sinks of a pipeline register, counted through b
 SLVT_LIMIT = 32.0              # percent of the standard cells
 PIPELINE_UNITS = ("u_dispatch.", "u_receive.", "u_combine.")
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC)")
-PASS_THROUGH = ("BUF", "HB", "INV")
+PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")   # timing repair also uses CKINVDC
 SHOWN = 12
 
 results = []
