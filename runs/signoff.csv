@@ -16,19 +16,19 @@ dce,timed_endpoints,52634
 dce,wire_length_um,657765
 dce_1g2,bench_combine_sustained_pct,99.5
 dce_1g2,bench_dispatch_latency_cycles,3
-dce_1g2,cell_area_um2,8861.84
+dce_1g2,cell_area_um2,8959.44
 dce_1g2,core_area_um2,32543.9
 dce_1g2,die_area_um2,34215.8
-dce_1g2,excepted_endpoints,1060
+dce_1g2,excepted_endpoints,1076
 dce_1g2,exceptions,14
-dce_1g2,hold_slack_ns,0.011695
+dce_1g2,hold_slack_ns,0.013494
 dce_1g2,max_delays_ns,0.833
 dce_1g2,period_ns,0.833
-dce_1g2,power_mw,100.646
-dce_1g2,setup_slack_ns,0.017855
-dce_1g2,synth_cells,46754
-dce_1g2,timed_endpoints,52378
-dce_1g2,wire_length_um,645303
+dce_1g2,power_mw,100.891
+dce_1g2,setup_slack_ns,0.011548
+dce_1g2,synth_cells,47380
+dce_1g2,timed_endpoints,52634
+dce_1g2,wire_length_um,646792
 dce_1g2_eco,bench_combine_sustained_pct,99.5
 dce_1g2_eco,bench_dispatch_latency_cycles,3
 dce_1g2_eco,cell_area_um2,8862.28
