@@ -5,31 +5,22 @@ The chip carries four copies of ``dce``, one in each compute quadrant, with the 
 station. Every copy is the same hardened block, so one set of views serves all four. What the ports carry is
 specified in "Interface of the dispatch and combine engine".
 
-Release 1.5 replaces both released parts by one more ECO each: run 22 is run 17 with three gates added at the APB
-register file, and run 23 is run 21, the 1.2 GHz grade, with the same three gates ("ECO of release 1.5 on the 1.1 GHz
-part" and "on the 1.2 GHz grade" in ``runs/``). Each keeps its part's pins, outline, clock tree, the place of every
-other cell and its timing, so the views change only in the netlist, the layout and the parasitics. Take the views of
-run 22 from ``make eco3-handoff`` (``build/handoff-eco3``) and those of run 23 from ``make 1g2-eco-handoff``
-(``build/handoff-1g2eco``). The views check holds each LEF equal to that of the run it replaces. The rest of these
-notes holds for both.
-
-Release 1.3 is run 17. Run 16, the ECO of run 15 in release 1.2, lets a reset pulse of any length reset its domain
-whole, and run 17, the ECO of run 16, refuses every APB write that the APB reset would drop. Both keep run 15's pins,
-outline, clock tree and the place of every cell. Run 16 adds two cells at the core reset synchronizer and run 17 one
-gate at the APB register file ("ECO of release 1.2" and "ECO of release 1.3" in ``runs/``). Up to release 1.4, take
-the views of run 17, which ``make eco2-handoff`` writes into ``build/handoff-eco2``. The netlists and layouts of run
-15 (``build/handoff``) and run 16 (``build/handoff-eco``) hold the faults of review cases DR-19 and DR-23 and must not
-be used. The tables below come from run 15 (``make`` at b44ed5d, then ``make signoff`` at af349c1) unless they name a
-later run. The hand-off reports of runs 16 and 17 give the same clock arrivals, scan chains and hold buffers as run
-15's, and two and three more cells.
+Release 1.6 lays both parts out again on run 15's floorplan: run 27 is the 1.1 GHz part and run 28 the 1.2 GHz grade
+("Release 1.6 on both parts" in ``runs/``). Each keeps the outline, ports, pins, pin
+order and M9 supply straps of the released parts, so it drops into the same place, but its placement, clock tree, hold
+buffers and scan chain order are its own, and so are its timing views. Take the views of run 27 from ``make
+part-handoff`` (``build/handoff-part``) and those of run 28 from ``make grade-handoff`` (``build/handoff-grade``). The
+parts of release 1.5 and earlier (runs 15 to 17 and 21 to 23) hold the faults of review cases DR-52 to DR-56. The
+tables below come from run 27 unless they name another run, and the outline, pins and straps, which runs 27 and 28
+keep, from run 15.
 
 Views
 -----
 
-``make eco2-handoff`` writes the views of run 17 into ``build/handoff-eco2`` from its routed database, with the same
-rules as ``make handoff`` for run 15. Each timing view, each set of
-constraints and each clock report comes from a session with one corner loaded, because with several loaded the fast
-view takes the slow clock-to-output. ``MANIFEST`` lists every file with its run, commit and checksum.
+``make part-handoff`` writes the views of run 27 into ``build/handoff-part`` from its routed database, and ``make
+grade-handoff`` those of run 28 into ``build/handoff-grade``. Each timing view, each set of constraints and each
+clock report comes from a session with one corner loaded, because with several loaded the fast view takes the slow
+clock-to-output. ``MANIFEST`` lists every file with its run, commit and checksum.
 
 .. list-table::
    :header-rows: 1
@@ -60,15 +51,13 @@ view takes the slow clock-to-output. ``MANIFEST`` lists every file with its run,
 
 The timing views leave the port drivers out, because the top's own drivers take their place, and leave the OCV
 derates out, because the top applies its own to the instance. The scan chain order, which ATPG needs, is written by
-the flow to ``scan_chains.txt`` in its results. ``make checks`` holds the views to the block: the LEF's pins to the
-RTL's ports and their planned edges and layers, each Liberty view to the block's own port timing within 5 ps, and
-each generated SDC, read with the netlist and SPEF in a fresh timer session, to the sign-off slacks within 3 ps.
-On run 17, in the record run of 40d0c59, every item passed, within the same 3.1, 3.5 and 3.4 ps as run 15's, and
-on run 16, in the release run of 7cef838, as well.
-On run 15, with the views of ef16f01, every item passed. The views are within 3.1 ps (slow), 3.5 ps (fast) and 3.4
-ps (typical) of the block on the sampled ports, and where they differ they ask more setup than the block needs. The
-views of release 1.0 (0e1a69b) were up to 5.9 ps pessimistic at SS, because the router's timer wrote them with the
-inputs of one gate on one net taken as switching together ("Hand-off of run 15" in ``runs/``).
+the flow to ``scan_chains.txt`` in its results. ``make part-checks`` and ``make grade-checks`` hold the views to the
+block: the LEF's pins to the RTL's ports and their planned edges and layers and the LEF to run 15's, each Liberty view
+to the block's own port timing within 5 ps, and each generated SDC, read with the netlist and SPEF in a fresh timer
+session, to the sign-off slacks within 3 ps. On run 27 every item passed, with the views within 3.7 ps (slow), 4.0
+ps (fast) and 4.3 ps (typical) of the block on the sampled ports, and where they differ they ask more setup than the
+block needs (``make signoff-part`` at 3e15ec1). On run 28 every item passed too, with the views within 2.6 ps (slow),
+3.2 ps (fast) and 3.4 ps (typical) (``make grade-checks`` at 7a66db7).
 
 Outline and orientation
 -----------------------
@@ -232,21 +221,21 @@ k runs from 0 to 11 in both cases.
 The limit is 3% static drop per rail, and the drops of the chip grid and the block add. Whatever the block takes is
 therefore lost to the chip.
 
-.. list-table:: Power and static drop at TT on the workload, run 15 (sign-off ``power`` and ``ir``)
+.. list-table:: Power and static drop at TT on the workload, run 27 (sign-off ``power`` and ``ir``)
    :header-rows: 1
 
    * - quantity
      - value
    * - power of one copy
-     - 91.8 mW, of which 61.4 mW is the SRAMs' own and added figures (estimate)
+     - 91.4 mW, of which 61.4 mW is the SRAMs' own and added figures (estimate)
    * - ``VDD`` drop in the block
-     - 1.15% (8.0 mV)
-   * - ``VDD`` drop left to the chip grid
-     - 1.85% (13.0 mV)
-   * - ``VSS`` drop in the block
      - 1.05% (7.3 mV)
-   * - ``VSS`` drop left to the chip grid
+   * - ``VDD`` drop left to the chip grid
      - 1.95% (13.7 mV)
+   * - ``VSS`` drop in the block
+     - 1.12% (7.8 mV)
+   * - ``VSS`` drop left to the chip grid
+     - 1.88% (13.2 mV)
 
 Clocks
 ------
@@ -259,7 +248,7 @@ The chip tree should balance the registers that talk to the block against the bl
 the port budgets are counted from it (see Port budgets). The SRAM clock pins are hung about 40 ps ahead of the
 registers inside the block and play no part in this.
 
-.. list-table:: Clock arrival at the block's registers from the clock pin, run 15 (``reports/clock_CORNER.rpt``)
+.. list-table:: Clock arrival at the block's registers from the clock pin, run 27 (``reports/clock_CORNER.rpt``)
    :header-rows: 1
 
    * - corner
@@ -268,24 +257,26 @@ registers inside the block and play no part in this.
      - ``pclk`` mean
      - ``pclk`` range
    * - SS
-     - 303.0 ps
-     - 288.1 to 326.2 ps
-     - 117.9 ps
-     - 111.0 to 119.3 ps
+     - 299.2 ps
+     - 284.0 to 327.5 ps
+     - 92.1 ps
+     - 90.0 to 94.6 ps
    * - TT
-     - 226.0 ps
-     - 212.0 to 245.2 ps
-     - 86.5 ps
-     - 82.3 to 88.0 ps
+     - 223.9 ps
+     - 210.9 to 244.3 ps
+     - 67.3 ps
+     - 65.2 to 69.8 ps
    * - FF
-     - 182.0 ps
-     - 168.2 to 198.6 ps
-     - 68.2 ps
-     - 65.7 to 69.9 ps
+     - 180.8 ps
+     - 168.7 to 197.7 ps
+     - 53.1 ps
+     - 50.9 to 55.6 ps
 
 These are late arrivals of the rising edge with the constraints' 5% late derate on cells and wires, each corner
 timed in a session of its own, with the clock pin driven by a BUFx2_ASAP7_75t_L. Without the derate the arrivals are
-about 5% less. The SRAM clock pins arrive 44.0 ps (SS), 32.8 ps (TT) and 26.5 ps (FF) ahead of the registers' mean.
+about 5% less. The SRAM clock pins arrive 48.8 ps (SS), 36.6 ps (TT) and 30.1 ps (FF) ahead of the registers' mean.
+Run 27's tree is its own: at SS its registers see ``clk`` 3.8 ps earlier than those of runs 15 to 17 and 22, and
+``pclk`` 25.8 ps earlier, so a chip tree balanced to an earlier release must be balanced again to these arrivals.
 
 We assume a setup uncertainty of 27 ps on ``clk`` and 150 ps on ``pclk``, and a hold uncertainty of 8 ps on
 both. Every input, the clocks included, is timed as driven by a BUFx2_ASAP7_75t_L, and every output as loaded with
@@ -349,7 +340,7 @@ enable of every clock gate through a buffer tree. In the shift mode both ``clk``
 and each must be pulsed, because chain 15 shifts on ``pclk``. With ``scan_en`` at 0 the functional constraints apply,
 and no capture mode is constrained on its own.
 
-.. list-table:: Scan chains, run 15
+.. list-table:: Scan chains, run 27
    :header-rows: 1
 
    * - chains
@@ -357,10 +348,10 @@ and no capture mode is constrained on its own.
      - flops each
    * - 0 to 14
      - ``clk``
-     - 728 or 729
+     - 733 or 734
    * - 15
      - ``pclk``
-     - 307
+     - 308
 
 The shift time is set by the longest chain. The first stages of the two reset synchronizers are not scanned. Once the
 clock tree is built the chains are stitched again leaf by leaf, so the order of the flops changes with every layout,
@@ -369,68 +360,70 @@ and ``scan_chains.txt`` of the same run must go with the netlist.
 1.2 GHz grade
 -------------
 
-The 1.2 GHz grade (release 1.4, run 21) is release 1.3's RTL laid out again with ``clk`` at 833 ps. Take its views
-from ``make 1g2-handoff``, which writes them into ``build/handoff-1g2`` with the same rules as above. The grade takes
-the place of release 1.3 in the same quadrant, in either orientation.
+The 1.2 GHz grade (run 28) is release 1.6's RTL laid out with ``clk`` at 833 ps. Take its views from ``make
+grade-handoff``, which writes them into ``build/handoff-grade`` with the same rules as above. The grade takes the
+place of the 1.1 GHz part in the same quadrant, in either orientation.
 
-What is the same as release 1.3:
+What is the same as the 1.1 GHz part:
 
 - the function, cycle for cycle, with the dispatch latency of 3 cycles and the combine latency of 6
-- the outline (131.868 by 259.470 um), every pin with its layer, place and order, and the M9 supply straps. The
-  views check holds the grade's LEF, its size and every pin and strap, equal to run 17's, and sign-off holds the
-  grade's pins, outline and M9 to run 17's DEF.
+- the outline (131.868 by 259.470 um), every pin with its layer, place and order, and the M9 supply straps. Sign-off
+  holds the pins, outline and M9 of both parts to run 15's DEF, and the views check holds each part's LEF, its size
+  and every pin and strap, equal to run 15's.
 - the port budgets, which are absolute delays, the APB clock of 5 ns, the scan shift at 100 MHz over 16 chains, and
   the reset and enable sequence, which counts edges
-- the netlist that synthesis builds from the RTL (release 1.3's), but not the layout, so the hold buffers, the
-  clock tree and the scan chain order are the grade's own
+- the netlist, which synthesis builds from the same RTL against the 909 ps constraints, but not the layout, so the
+  hold buffers, the clock tree and the scan chain order are the grade's own
 
 What differs:
 
-.. list-table:: Release 1.3 (run 17) and the grade (run 21), from the hand-off reports and sign-off
+.. list-table:: The 1.1 GHz part (run 27) and the grade (run 28), from the hand-off reports and sign-off
    :header-rows: 1
 
    * - figure
-     - run 17
-     - run 21
+     - run 27
+     - run 28
    * - ``clk`` period, and the crossing and reset bounds
      - 909 ps
      - 833 ps
    * - ``clk`` registers' mean arrival at SS, TT, FF
-     - 303.0, 226.0, 182.0 ps
-     - 313.0, 234.4, 189.5 ps
+     - 299.2, 223.9, 180.8 ps
+     - 296.8, 221.6, 178.6 ps
    * - ``clk`` registers' arrival range at SS
-     - 288.1 to 326.2 ps
-     - 293.5 to 339.8 ps
+     - 284.0 to 327.5 ps
+     - 280.6 to 328.1 ps
    * - SRAM clock pins ahead of the registers' mean at SS
-     - 44.0 ps
-     - 42.3 ps
+     - 48.8 ps
+     - 45.0 ps
    * - ``pclk`` registers' mean arrival at SS, TT, FF
-     - 117.9, 86.5, 68.2 ps
-     - 91.9, 67.3, 53.2 ps
+     - 92.1, 67.3, 53.1 ps
+     - 94.0, 68.6, 54.1 ps
    * - power on the workload at TT (estimate)
-     - 91.8 mW
-     - 100.6 mW, 67.1 mW of it in the SRAMs (estimate)
+     - 91.4 mW, 61.4 mW of it in the SRAMs
+     - 100.9 mW, 67.1 mW of it in the SRAMs
    * - static drop in the block at TT (estimate)
-     - 1.15% (8.0 mV) on ``VDD``
-     - 1.51% (10.6 mV) on ``VDD`` and 1.12% (7.9 mV) on ``VSS``, at TT on the workload
+     - 1.05% (7.3 mV) on ``VDD`` and 1.12% (7.8 mV) on ``VSS``
+     - 1.35% (9.5 mV) on ``VDD`` and 1.11% (7.7 mV) on ``VSS``
    * - SLVT share
-     - 15.5%
-     - 23.1%
-   * - cells placed (with taps, tree and hold buffers)
-     - 60,263
-     - 59,782
+     - 12.0%
+     - 24.0%
+   * - cells placed (with the tree and hold buffers, without taps and fill)
+     - 59,059
+     - 61,119
+   * - hold buffers
+     - 4,682
+     - 5,589
    * - longest scan chain
-     - 729 flops
-     - 729 flops
+     - 734 flops
+     - 734 flops
 
-The chip's tree must balance the grade's clock pin to the grade's own arrivals, which its timing views and
-constraints carry. A chip tree built for run 17 reaches the grade's registers about 10 ps early at SS, and every
-output of the grade then leaves that much later than the outside budget counts, while an input may change 7.5 ps
-before the grade's registers at FF. ``pclk`` arrives 26 ps earlier, which the APB budget of 2 ns takes up. The
-grade draws more current through the same straps. Its block drop on ``VDD`` (10.6 mV) leaves the chip grid 1.49%
-(10.4 mV) of the 3%, less than the 1.85% (13.0 mV) that release 1.3 left, and 1.88% (13.1 mV) on ``VSS``. The
-quadrant's drop must be checked again with four copies of the grade against those shares (review case DR-38). The
-grade's scan chains hold other flops in another order, so its ``scan_chains.txt`` must go with its netlist.
+The chip's tree must balance each part's clock pin to that part's own arrivals, which its timing views and constraints
+carry. At SS the grade's ``clk`` registers see the clock 2.4 ps earlier on the mean than run 27's and ``pclk`` 1.9 ps
+later, so a chip tree balanced to one part is off by that much for the other. The grade draws more current through the
+same straps. Its block drop on ``VDD`` (9.5 mV) leaves the chip grid 1.65% (11.6 mV) of the 3%, against 1.95% (13.7 mV)
+that the 1.1 GHz part leaves, and 1.89% (13.3 mV) on ``VSS``. The quadrant's drop must be checked with four copies of
+the grade against those shares (review case DR-38). The grade's scan chains hold other flops in another order, so its
+``scan_chains.txt`` must go with its netlist.
 
 What rests on estimates
 -----------------------

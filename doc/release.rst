@@ -1,5 +1,120 @@
-Release 1.5 of the dispatch and combine engine
-==============================================
+Release notes of the dispatch and combine engine
+================================================
+
+Release 1.6
+-----------
+
+Release 1.6 keeps each engine's configuration copies, the own id, ``SLOT_BASE`` and the maps, from changing under the
+rows, chunks and rounds that were taken with the old ones, and makes a buffer release name receive's own id (review
+cases DR-52 to DR-56). These are RTL changes, so both parts are laid out again on run 15's floorplan: run 27 is the
+1.1 GHz part (level ``dce``) and run 28 the 1.2 GHz grade (level ``dce_1g2``), each with the outline, ports, pins,
+pin order and M9 supply straps of the released parts ("Release 1.6 on both parts" in ``runs/``). ``make part`` and
+``make grade`` build them from committed files, and ``make signoff`` signs off the part and then the grade. The make
+targets that the notes of releases 1.5 and earlier name run at 86223c4.
+
+Release 1.6 is prepared and not released. ``make signoff-part SIGNOFF_ARGS=--record`` at d2e98bc gave ``SIGNOFF PASS
+dce`` (30 checks passed) and the project's checks passed all 7 steps on run 27. ``make signoff-grade
+GRADE_SIGNOFF_ARGS=--record`` at 901c099 gave ``SIGNOFF PASS dce_1g2`` (30 checks passed), and after the scan chain
+check was mended to trace clock-class inverters (7a66db7), the project's checks passed all 7 steps on run 28 ("Release
+1.6 on both parts" in ``runs/``). The release runs with ``--release`` from a clean checkout and an empty build folder
+have not been made.
+
+Changes from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``eco/copies_rtl.patch``, applied after release 1.5's patches: dispatch and receive start only once they hold no
+  beat, and no engine starts from P2 of an APB reset until P(m+5). Each slot buffer keeps the ``SLOT_BASE`` of its
+  first row until it has drained, a round keeps the own id of its first chunk until its round end has left, receive
+  keeps its own copy of the own id for releases, and a start of receive applies its active mask to the flags already
+  held, the buffer flagged first draining first. The drain selects its slot base with two copies of the draining
+  buffer's register, so that no register drives more than 32 sinks. ``STATUS`` is unchanged.
+- ``eco/copies_tb.patch`` adds the cases of DR-52 to DR-56 to the bench runs ``dispatch``, ``receive``, ``protocol``
+  and ``apb_reset``, which stay twelve. The cases of DR-52 to DR-54 fail on release 1.5's RTL at 909 and 833 ps and
+  pass on release 1.6's.
+- Seven fault patches put each new rule back (``copy_start``, ``release_sender``, ``buffer_base``, ``rejudge``,
+  ``round_sender``, ``start_hold``, ``drain_order``), and sign-off plants them with the thirteen of the earlier
+  levels in both parts.
+- ``release16.mk`` builds the patched sources, both layouts, their hand-off, checks, pictures and sign-off. The grade's
+  setup repair aims 15 ps above zero. The ECO makefiles of releases 1.2 to 1.5 (``eco.mk``, ``eco2.mk``, ``eco3.mk``,
+  ``1g2.mk``) and their scripts stay in the tree, outside the build and CI; they run at 86223c4.
+- The interface, plan, integration notes and design review state the new rules, and the scan stitching's comment
+  says that no synchronizer stage ends a chain.
+
+Figures
+~~~~~~~
+
+.. list-table:: Runs 27 and 28 against the runs of release 1.5 that they replace (sign-off records, the project's
+   checks, ``make part-paths`` and ``make grade-paths``)
+   :header-rows: 1
+
+   * - figure
+     - run 22
+     - run 27
+     - run 23
+     - run 28
+   * - ``clk`` period
+     - 909 ps
+     - 909 ps
+     - 833 ps
+     - 833 ps
+   * - setup slack at SS, ``func``
+     - +43.6 ps
+     - +55.3 ps
+     - +17.9 ps
+     - +11.5 ps
+   * - hold slack at FF
+     - +13.75 ps
+     - +9.1 ps
+     - +11.7 ps
+     - +13.5 ps
+   * - power on the workload (estimate)
+     - 91.785 mW
+     - 91.43 mW
+     - 100.65 mW
+     - 100.9 mW
+   * - static drop on ``VDD``
+     - 1.15%
+     - 1.05%
+     - 1.51%
+     - 1.35%
+   * - SLVT share
+     - 15.5%
+     - 12.0%
+     - 23.1%
+     - 24.0%
+   * - ``clk`` registers' mean arrival at SS
+     - 303.0 ps
+     - 299.2 ps
+     - 313.0 ps
+     - 296.8 ps
+   * - longest scan chain
+     - 729 flops
+     - 734 flops
+     - 729 flops
+     - 734 flops
+   * - core report latency (DR-49)
+     - 3.86 ns
+     - 3.84 ns
+     - 3.59 ns
+     - 3.56 ns
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Each part's clock tree, hold buffers and scan chain order are new, so the chip's tree must be balanced again to
+  each part's views, and the scan chain order of each part must go with its netlist ("Integration notes", Clocks and
+  1.2 GHz grade).
+- Hold at FF is +9.1 ps on run 27, less than the +13.75 ps of run 22. The worst hold path is the input
+  ``rcv_header[19]`` into a receive-in register, where the port budget sets the margin. The grade keeps +13.5 ps.
+- The formal APB write checks do not cover release 1.6's register file with its start hold. The hold rests on the
+  bench's start hold case, which sweeps pulses across one edge and across none, and on the fault ``start_hold``.
+- The refusal after longer ``presetn`` pulses still rests on the core's report latency, held by the project's check
+  of the routed crossings: 3.84 ns on run 27 and 3.56 ns on run 28 against 4.9 ns (DR-49).
+- DR-48 stays as in release 1.5: after power-up or scan, ``clk`` must run during a ``presetn`` pulse across no edge.
+- The release runs with ``--release`` from a clean checkout and an empty build folder have not been made.
+
+Release 1.5
+-----------
 
 Release 1.5 fixes the refusal of the map registers after a ``presetn`` pulse on both released parts, by a scripted
 ECO on each routed database: run 22 replaces run 17 (the 1.1 GHz part, level ``dce_eco3``) and run 23 replaces run 21
@@ -18,7 +133,7 @@ project's parent folder. The release runs of the landed commit, for both new lev
 released levels, have not been made.
 
 Changes from release 1.4
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``eco/busy_rtl.patch`` makes the first edge of the APB state reset keep ``start_pending`` while the engine's enable
   is still set. The interface ("Interface of the dispatch and combine engine", Resets) states the rule for every

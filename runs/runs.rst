@@ -315,3 +315,51 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - not run (incremental)
      - 0
      - 8,862
+   * - `24 <24-first-layouts.rst>`_
+     - ``make part`` at f542193 with the first form of release 1.6's patch, then ``make signoff-part
+       SIGNOFF_ARGS=--record``
+     - GDS, ``SIGNOFF PASS``, record; the project's checks failed on the fanout of ``drain_buffer`` (53 sinks)
+     - +43.2
+     - 0
+     - +14.1
+     - 77
+     - 0
+     - 8,827
+   * - `25 <24-first-layouts.rst>`_
+     - ``make grade`` before f542193, without ``SETUP_SLACK_MARGIN``
+     - GDS; +3.75 ps in sign-off's slack check
+     - +1.1
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - `26 <24-first-layouts.rst>`_
+     - ``make grade`` at f542193 with ``SETUP_SLACK_MARGIN = 15``
+     - GDS; sign-off stopped with the machine
+     - +10.6
+     - 0
+     - +14.1
+     - 130
+     - 0
+     - 8,962
+   * - `27 <27-release16.rst>`_
+     - ``make part`` at 8c077e2, then ``make signoff-part SIGNOFF_ARGS=--record`` at 3e15ec1 and again at d2e98bc
+       with the start hold case for pulses across no edge
+     - GDS, ``SIGNOFF PASS`` with the record, checks, core report latency, hand-off
+     - +39.4
+     - 0
+     - +12.8
+     - 83
+     - 0
+     - 8,779
+   * - `28 <27-release16.rst>`_
+     - ``make grade`` at 8c077e2, then ``make signoff-grade GRADE_SIGNOFF_ARGS=--record`` at 901c099, then ``make
+       grade-checks grade-handoff`` at 7a66db7 with the mended scan chain check
+     - GDS, ``SIGNOFF PASS`` with the record, core report latency, checks, hand-off
+     - +11.5
+     - 0
+     - +14.0
+     - 126
+     - 0
+     - 8,959
