@@ -16,8 +16,9 @@ Release 1.6 is prepared and not released. ``make signoff-part SIGNOFF_ARGS=--rec
 dce`` (30 checks passed) and the project's checks passed all 7 steps on run 27. ``make signoff-grade
 GRADE_SIGNOFF_ARGS=--record`` at 901c099 gave ``SIGNOFF PASS dce_1g2`` (30 checks passed), and after the scan chain
 check was mended to trace clock-class inverters (7a66db7), the project's checks passed all 7 steps on run 28 ("Release
-1.6 on both parts" in ``runs/``). The release runs with ``--release`` from a clean checkout and an empty build folder
-have not been made.
+1.6 on both parts" in ``runs/``). ``make signoff-grade`` at 6fe8715 then gave ``SIGNOFF PASS dce_1g2`` again, with 31
+checks passed and the record found again, the project's checks 7 of 7 and exit 0. The release runs with ``--release``
+from a clean checkout and an empty build folder have not been made.
 
 Changes from release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -45,16 +45,17 @@ Flow
      - 32
      - 32
 
-Both runs took about 3.5 minutes each, side by side at 8 threads. The grade's congestion map shows its overflow in
-the middle column beside the combine banks and at the channel west of ``u_acc_bank_3``; detailed routing left no
-violation. The pictures are ``27-units.png``, ``27-congestion.png``, ``28-units.png`` and ``28-congestion.png``.
+Both runs took about 3.5 minutes each, side by side at 8 threads. The grade's congestion map shows its overflow in the
+middle column and at the east edge of the west macro column, between ``u_acc_bank_3`` and ``u_acc_bank_2``; detailed
+routing left no violation. The pictures are ``27-units.png``, ``27-congestion.png``, ``28-units.png`` and
+``28-congestion.png``.
 
 Bench on release 1.5's RTL
 --------------------------
 
-The bench of release 1.6 was run by sign-off's bench check (``signoff run --only bench``) on release 1.5's RTL,
-at 909 ps with ``signoff/dce.toml`` and at 833 ps with ``signoff/dce_1g2.toml``, each with the design file pointed at
-a copy of the sources with ``eco/copies_rtl.patch`` left out. At both periods the runs ``dispatch``, ``receive`` and
+The bench of release 1.6 as at 8c077e2 was run by sign-off's bench check (``signoff run --only bench``) on release 1.5's
+RTL, at 909 ps with ``signoff/dce.toml`` and at 833 ps with ``signoff/dce_1g2.toml``, each with the design file pointed
+at a copy of the sources with ``eco/copies_rtl.patch`` left out. At both periods the runs ``dispatch``, ``receive`` and
 ``protocol`` fail (13 of 16 items passed), with these eight cases failed::
 
     chunk across an APB reset and a dispatch start: FAILED            (DR-52)
@@ -66,12 +67,11 @@ a copy of the sources with ``eco/copies_rtl.patch`` left out. At both periods th
     round open across a DEVICE write: FAILED                          (DR-54)
     dispatch start held across an APB reset: FAILED                   (DR-55)
 
-The first lines of three of them, at 909 ps::
+The first lines of three of them, at 909 ps, with the 64 hex digits of each data beat shortened to four::
 
     ERROR in cycle 5344: dispatch-out: expected 59340000003c 36 7c7c..., seen 19340000003c 36 7c7c...
     ERROR in cycle 3125: release message: expected c00000000002, seen 000000000002
-    ERROR in cycle 6804: buffer whose flags cover a new active mask: 0 dispatch, 8 expert and 0 combine beats still
-    expected after 600 cycles
+    ERROR in cycle 6804: buffer whose flags cover a new active mask: 0 dispatch, 8 expert and 0 combine beats still expected after 600 cycles
 
 On release 1.6's RTL all twelve runs pass at both periods, in the bench check of each sign-off run below.
 
@@ -184,8 +184,17 @@ Timing repair had put a ``CKINVDCx16`` and an ``INVx5`` between the chain's last
 at the clock-class inverter. It now traces ``CKINV`` as an inverter too, as the fanout count does (7a66db7); with the
 port buffer moved by hand onto the first inverter's output, one inversion, it fails as it must. ``make grade-checks``
 then passed all 7 steps on run 28 and ``make grade-handoff`` wrote the hand-off (21 files). ``make part-checks`` and
-``make part-handoff`` ran again with the mended checks on run 27 and passed all 7 steps. The whole sign-off target was
-not run again after the mend.
+``make part-handoff`` ran again with the mended checks on run 27 and passed all 7 steps.
+
+``make signoff-grade`` then ran again at 6fe8715, without ``--record`` and with a clean working folder. It gave
+``SIGNOFF PASS dce_1g2`` with 31 checks passed in 59 minutes, the record check finding every figure again, passed the
+project's checks 7 of 7 with the same figures, gave the same core report latency, wrote the hand-off with a manifest
+that names 6fe8715 unchanged, and ended with exit 0 after 70 minutes::
+
+    PASS  clocks       16 of 16 items passed, 2994 s
+    PASS  faults       20 of 20 items passed, 505 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dce_1g2: 31 passed; not applicable: antenna, rebuilt, levels
 
 .. list-table:: Figures of run 28 (sign-off at 901c099, the project's checks at 7a66db7)
    :header-rows: 1
@@ -213,5 +222,5 @@ not run again after the mend.
    * - views against the block
      - within 2.6 ps (slow), 3.2 ps (fast), 3.4 ps (typical); LEF equal to run 15's
 
-Neither sign-off run was a release run. The hand-off manifests of both runs name 7a66db7 and mark it as changed,
+None of these sign-off runs was a release run. The part's hand-off manifest names 7a66db7 and marks it as changed,
 because the working folder held the new record and these notes.

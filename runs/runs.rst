@@ -355,7 +355,7 @@ against 45,763 in run 01), so areas compare only between neighbouring runs of on
      - 8,779
    * - `28 <27-release16.rst>`_
      - ``make grade`` at 8c077e2, then ``make signoff-grade GRADE_SIGNOFF_ARGS=--record`` at 901c099, then ``make
-       grade-checks grade-handoff`` at 7a66db7 with the mended scan chain check
+       grade-checks grade-handoff`` at 7a66db7 with the mended scan chain check, then ``make signoff-grade`` at 6fe8715
      - GDS, ``SIGNOFF PASS`` with the record, core report latency, checks, hand-off
      - +11.5
      - 0
