@@ -314,8 +314,8 @@ receive applies its new mask to the flags already held, so a buffer whose flags 
 When both are, the one that took its first flag first goes first. A complete buffer is drained: for each local expert 0
 to 3 in turn, every used slot of that expert in ascending order of ``{sender, slot}`` (the prefix sum over the 16-slot
 bitmap gives each slot's place in the batch), beats 0 to 3. The drain ends once its last row has been read from the slot
-buffer, while up to two of its rows may still wait at expert-out. The flags and bitmap are then cleared, the buffer is
-free, and receive asks dispatch to send a release of it.
+buffer, while up to three of its rows may not yet have been taken at expert-out. The flags and bitmap are then cleared,
+the buffer is free, and receive asks dispatch to send a release of it.
 
 Buffers drain in the order of their rounds, so a buffer that completes while the other is complete or draining waits for
 it. This order holds for senders that reuse a buffer only after its release. A sender that writes a buffer again before
@@ -332,7 +332,7 @@ Writes that break the protocol are accepted, discarded, counted in ``RCV_ERRORS`
 - a data row or flag from a sender whose flag for that buffer is already set (data after its own flag);
 - type 3.
 
-``rcv_ready`` falls only for reset, for a disabled receive engine, or when the input skid buffer is full.
+``rcv_ready`` falls only for reset, while receive is stopped (Enables and idle), or when the input skid buffer is full.
 
 Expert-out
 ----------
