@@ -186,6 +186,13 @@ port buffer moved by hand onto the first inverter's output, one inversion, it fa
 then passed all 7 steps on run 28 and ``make grade-handoff`` wrote the hand-off (21 files). ``make part-checks`` and
 ``make part-handoff`` ran again with the mended checks on run 27 and passed all 7 steps.
 
+The fanout count through ``CKINV`` was shown failing later on a bad input made from run 27's routed DEF by
+``tests/cases/fanout_through_ckinv.py``, which moves the input of ``rebuffer7330`` (a ``CKINVDCx16`` with 36 loads)
+onto the net of a receive-in ready register with 2 sinks. ``scripts/check_routed.py`` then fails with exit 1, and the
+same script with ``CKINV`` taken out of its pass-through names passes, since it counts the inverter as one load::
+
+    FAIL  register fanout  10729 pipeline registers, at most 38 sinks through buffers (u_receive.g_receive_in[8].u_receive_in.in_ready$_SDFF_PP0_), at most 26 loads on a register's own net, 1 over 32
+
 ``make signoff-grade`` then ran again at 6fe8715, without ``--record`` and with a clean working folder. It gave
 ``SIGNOFF PASS dce_1g2`` with 31 checks passed in 59 minutes, the record check finding every figure again, passed the
 project's checks 7 of 7 with the same figures, gave the same core report latency, wrote the hand-off with a manifest
