@@ -107,8 +107,9 @@ Known weaknesses
   1.2 GHz grade).
 - Hold at FF is +9.1 ps on run 27, less than the +13.75 ps of run 22. The worst hold path is the input
   ``rcv_header[19]`` into a receive-in register, where the port budget sets the margin. The grade keeps +13.5 ps.
-- The formal APB write checks do not cover release 1.6's register file with its start hold. The hold rests on the
-  bench's start hold case, which sweeps pulses across one edge and across none, and on the fault ``start_hold``.
+- The formal checks prove the start hold that release 1.6's register file sends to the core exact for every
+  ``presetn`` pulse, and fail without the synchronizer's third stage. The core's side of the hold rests on the bench's
+  start hold case, which sweeps pulses across one edge and across none, and on the fault ``start_hold``.
 - The refusal after longer ``presetn`` pulses still rests on the core's report latency, held by the project's check
   of the routed crossings: 3.84 ns on run 27 and 3.56 ns on run 28 against 4.9 ns (DR-49).
 - DR-48 stays as in release 1.5: after power-up or scan, ``clk`` must run during a ``presetn`` pulse across no edge.

@@ -1,7 +1,8 @@
 // APB register file beside a reference copy that takes the complement of one chosen write's data.
 module apb_write_miter #(
     parameter bit CHECK_REFUSAL  = 1'b0,          // busy refusal of the maps instead of the write outcome
-    parameter int CORE_BUSY_EDGE = 0              // edge after an enable's rise with idle_async low, 0 for free
+    parameter int CORE_BUSY_EDGE = 0,             // edge after an enable's rise with idle_async low, 0 for free
+    parameter bit CHECK_HOLD     = 1'b0           // start hold instead of the write outcome, with START_HOLD
 ) (
     input  logic        pclk,
     input  logic        reset_in_n,               // presetn at the rising edge
@@ -27,6 +28,15 @@ module apb_write_miter #(
 
     logic          reset_ready_n;
     logic          reset_state_n;
+`ifdef START_HOLD
+    logic          reset_early_n;
+    logic          start_allowed;
+    logic          reference_start_allowed;
+    logic [5:0]    low_history;
+    logic [5:0]    pulse_history;
+    logic [5:0]    seen_history;
+    logic          hold;
+`endif
 
     logic [31:0]   apb_prdata;
     logic          apb_pready;
@@ -94,6 +104,10 @@ module apb_write_miter #(
         .reset_in_n    (reset_in_n),
         .reset_ready_n (reset_ready_n),
         .reset_state_n (reset_state_n)
+`ifdef START_HOLD
+        ,
+        .reset_early_n (reset_early_n)
+`endif
     );
 
     // The model starts with four edges of presetn low, which clear the synchronizer and both copies.
@@ -219,6 +233,10 @@ module apb_write_miter #(
         .device_id      (reference_device_id),
         .active_devices (reference_active_devices),
         .slot_base      (reference_slot_base)
+`ifdef START_HOLD
+        ,
+        .start_allowed  (reference_start_allowed)
+`endif
     );
 
     // CHECKED REGISTER
@@ -270,7 +288,7 @@ module apb_write_miter #(
     assign taken = (register_value == (check_data & field_mask)) && (reference_value == (~check_data & field_mask));
 
     always_comb begin
-        if (checking) begin
+        if (checking && !CHECK_HOLD) begin
             if (CHECK_REFUSAL) begin
                 assert (!taken || check_allowed);
             end else begin
@@ -278,5 +296,44 @@ module apb_write_miter #(
             end
         end
     end
+
+`ifdef START_HOLD
+    // START HOLD
+    // The engines must not start from P2 of a presetn pulse to P(m+5), m being the edges at which presetn is
+    // low. After an edge at which presetn is low the hold lasts four more edges, and after one that follows
+    // a pulse between two edges three more. It begins one edge after the first such edge.
+    initial begin
+        low_history = 6'b000000;
+        pulse_history = 6'b000000;
+    end
+
+    always_ff @(posedge pclk) begin
+        low_history <= {low_history[4:0], !reset_in_n};
+        pulse_history <= {pulse_history[4:0], reset_pulse};
+    end
+
+    assign seen_history = low_history | pulse_history;
+
+    always_comb begin
+        hold = 1'b0;
+        for (int k = 0; k <= 4; k++) begin
+            if (low_history[k] && (k >= 1 || seen_history[k + 1])) begin
+                hold = 1'b1;
+            end
+        end
+        for (int k = 0; k <= 3; k++) begin
+            if (pulse_history[k] && (k >= 1 || seen_history[k + 1])) begin
+                hold = 1'b1;
+            end
+        end
+    end
+
+    // The hold is exact, so a start is also allowed again at P(m+5).
+    always_comb begin
+        if (CHECK_HOLD && start_count == 3'd4) begin
+            assert (start_allowed == !hold);
+        end
+    end
+`endif
 
 endmodule

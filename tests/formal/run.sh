@@ -82,6 +82,40 @@ if ! ../../scripts/apply_fault.sh ../cases/fault_busy_decay.patch "$DCE_DECAY_RT
 fi
 export DCE_DECAY_RTL
 
+# The start hold of Release 1.6 reads the RTL with all four of its patches. Without DCE_COPIES_RTL a fourth fresh
+# copy is patched here.
+if [ -z "${DCE_COPIES_RTL:-}" ]; then
+    DCE_COPIES_RTL=$build/copies-rtl
+    rm -rf "$DCE_COPIES_RTL"
+    mkdir -p "$DCE_COPIES_RTL"
+    cp -r ../../rtl "$DCE_COPIES_RTL"/
+    : > "$build/copies-rtl.log"
+    for patch in rtl.patch apb_rtl.patch busy_rtl.patch copies_rtl.patch; do
+        if ! patch -d "$DCE_COPIES_RTL" -p1 --forward --no-backup-if-mismatch < ../../eco/$patch >> "$build/copies-rtl.log" 2>&1; then
+            cat "$build/copies-rtl.log"
+            echo "formal: eco/$patch does not apply to rtl/"
+            exit 1
+        fi
+    done
+fi
+if ! grep -q "start_allowed <= reset_early_n;" "$DCE_COPIES_RTL/rtl/dce_apb_regs.sv" 2>/dev/null; then
+    echo "formal: no RTL with eco/copies_rtl.patch in $DCE_COPIES_RTL"
+    exit 1
+fi
+export DCE_COPIES_RTL
+
+# A hold without the synchronizer's third stage is that copy with tests/cases/hold_without_third_stage.patch.
+DCE_THIRD_RTL=$build/third-rtl
+rm -rf "$DCE_THIRD_RTL"
+mkdir -p "$DCE_THIRD_RTL"
+cp -r "$DCE_COPIES_RTL/rtl" "$DCE_THIRD_RTL"/
+if ! ../../scripts/apply_fault.sh ../cases/hold_without_third_stage.patch "$DCE_THIRD_RTL" > "$build/third-rtl.log" 2>&1; then
+    cat "$build/third-rtl.log"
+    echo "formal: tests/cases/hold_without_third_stage.patch does not apply"
+    exit 1
+fi
+export DCE_THIRD_RTL
+
 # TASKS
 # A proof must pass. A bad mutant and the known short-reset cases of the released RTL must fail with a trace.
 tasks="inflight:pass inflight_bad:fail pending:pass pending_bad:fail pending_short:fail pending_short_eco:pass pending_short_released:fail"
@@ -92,6 +126,9 @@ tasks="inflight:pass inflight_bad:fail pending:pass pending_bad:fail pending_sho
 apb_tasks="apb_write_released:fail apb_write_eco:pass apb_write_busy_eco:pass"
 apb_tasks="$apb_tasks apb_refusal_released:fail apb_refusal_eco:pass apb_refusal_late_core:fail apb_refusal_free_core:fail"
 apb_tasks="$apb_tasks apb_refusal_decay:fail"
+
+# Release 1.6 keeps both write checks, and its start hold must be exact and fail without the third stage.
+apb_tasks="$apb_tasks apb_write_copies:pass apb_refusal_copies:pass apb_hold_copies:pass apb_hold_third:fail"
 total=$(echo $tasks $apb_tasks | wc -w)
 
 failures=0
