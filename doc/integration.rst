@@ -56,7 +56,10 @@ block: the LEF's pins to the RTL's ports and their planned edges and layers and 
 to the block's own port timing within 5 ps, and each generated SDC, read with the netlist and SPEF in a fresh timer
 session, to the sign-off slacks within 3 ps. On run 27 every item passed, with the views within 3.7 ps (slow), 4.0
 ps (fast) and 4.3 ps (typical) of the block on the sampled ports, and where they differ they ask more setup than the
-block needs (``make signoff-part`` at 3e15ec1). On run 28 every item passed too, with the views within 2.6 ps (slow),
+block needs (``make signoff-part`` at 3e15ec1). The gap is the driver's delay on the inputs with long wires inside the
+block, such as ``rcv_data[128]`` (14.7 fF) and ``tok_route[0]`` (12.6 fF). The view gives that wire as a lumped pin
+capacitance, while the block's parasitics let its resistance shield part of it from the driver, so the view is
+pessimistic there and agrees with the block within 0.34 ps when the inputs have an ideal transition. On run 28 every item passed too, with the views within 2.6 ps (slow),
 3.2 ps (fast) and 3.4 ps (typical) (``make grade-checks`` at 7a66db7).
 
 Outline and orientation

@@ -186,6 +186,31 @@ port buffer moved by hand onto the first inverter's output, one inversion, it fa
 then passed all 7 steps on run 28 and ``make grade-handoff`` wrote the hand-off (21 files). ``make part-checks`` and
 ``make part-handoff`` ran again with the mended checks on run 27 and passed all 7 steps.
 
+The views check leaves run 27's Liberty views up to 3.7 ps (slow), 4.0 ps (fast) and 4.3 ps (typical) below the
+block's setup slack on the sampled inputs. We ran its timer sessions of the block and of each view again on run 27's
+hand-off with the same SDC less its ``set_driving_cell``, so that every input has an ideal transition:
+
+.. list-table:: Largest gap between a view and the block on the 70 sampled ports, setup, run 27
+   :header-rows: 1
+
+   * - corner
+     - with the driving cell
+     - ideal input transition
+   * - slow
+     - 3.70 ps (``rcv_data[128]``)
+     - 0.34 ps (``exp_header[7]``)
+   * - fast
+     - 4.03 ps (``tok_route[0]``)
+     - 0.29 ps (``dsp_data[128]``)
+   * - typical
+     - 4.34 ps (``tok_route[0]``)
+     - 0.27 ps (``exp_data[128]``)
+
+The three worst inputs with the driving cell, ``tok_route[0]``, ``rcv_data[128]`` and ``rcv_data[255]``, are the
+sampled inputs with the longest wire to their port buffers, 12.6, 14.7 and 10.0 fF in the hand-off SPEF. The view
+gives that wire as the pin's capacitance (13.2 fF on ``tok_route[0]``), and the driving cell's delay into a lumped
+load is longer than into the same wire with its resistance, so the view is pessimistic by a few picoseconds there.
+
 The fanout count through ``CKINV`` was shown failing later on a bad input made from run 27's routed DEF by
 ``tests/cases/fanout_through_ckinv.py``, which moves the input of ``rebuffer7330`` (a ``CKINVDCx16`` with 36 loads)
 onto the net of a receive-in ready register with 2 sinks. ``scripts/check_routed.py`` then fails with exit 1, and the
