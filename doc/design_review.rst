@@ -645,7 +645,8 @@ all faults`` at commit cafa6e9.
      - No engine starts from P2 of an APB reset until P(m+5): the APB reset synchronizer's second stage holds a
        ``pclk`` flop low from P2, which reaches the core through a synchronizer well before P4.
      - bench run ``dispatch`` (a chunk held at dispatch-out across an APB reset of one edge and of none, with
-       ``dsp_ready`` raised 0 to 21 ``clk`` cycles after P2), fault ``start_hold``
+       ``dsp_ready`` raised 0 to 21 ``clk`` cycles after P2), fault ``start_hold``, formal task ``apb_hold_copies``
+       (the register file's hold proven low from P2 to P(m+5) for every ``presetn`` pulse) beside ``apb_hold_third``
      - fixed in release 1.6
    * - DR-56
      - Found in the mend of DR-54: when one start completed both buffers, buffer 0 drained first even where buffer 1
