@@ -12,13 +12,11 @@ pin order and M9 supply straps of the released parts ("Release 1.6 on both parts
 ``make grade`` build them from committed files, and ``make signoff`` signs off the part and then the grade. The make
 targets that the notes of releases 1.5 and earlier name run at 86223c4.
 
-Release 1.6 is prepared and not released. ``make signoff-part SIGNOFF_ARGS=--record`` at d2e98bc gave ``SIGNOFF PASS
-dce`` (30 checks passed) and the project's checks passed all 7 steps on run 27. ``make signoff-grade
-GRADE_SIGNOFF_ARGS=--record`` at 901c099 gave ``SIGNOFF PASS dce_1g2`` (30 checks passed), and after the scan chain
-check was mended to trace clock-class inverters (7a66db7), the project's checks passed all 7 steps on run 28 ("Release
-1.6 on both parts" in ``runs/``). ``make signoff-grade`` at 6fe8715 then gave ``SIGNOFF PASS dce_1g2`` again, with 31
-checks passed and the record found again, the project's checks 7 of 7 and exit 0. The release runs with ``--release``
-from a clean checkout and an empty build folder have not been made.
+Release 1.6 is commit 8e60a2d. In a clean checkout of it with an empty build folder, ``make signoff-part
+SIGNOFF_ARGS=--release`` rebuilt runs 15 and 27 byte for byte and gave ``SIGNOFF PASS dce`` with 31 checks passed, and
+``make signoff-grade GRADE_SIGNOFF_ARGS=--release`` rebuilt run 28 byte for byte and gave ``SIGNOFF PASS dce_1g2`` with
+31 checks passed. Each compared the lock and found every figure of the record again, the project's checks passed all 7
+steps on each part, and both targets ended with exit 0 ("Release 1.6 on both parts" in ``runs/``).
 
 Changes from release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,7 +111,6 @@ Known weaknesses
 - The refusal after longer ``presetn`` pulses still rests on the core's report latency, held by the project's check
   of the routed crossings: 3.84 ns on run 27 and 3.56 ns on run 28 against 4.9 ns (DR-49).
 - DR-48 stays as in release 1.5: after power-up or scan, ``clk`` must run during a ``presetn`` pulse across no edge.
-- The release runs with ``--release`` from a clean checkout and an empty build folder have not been made.
 
 Release 1.5
 -----------

@@ -256,3 +256,42 @@ that names 6fe8715 unchanged, and ended with exit 0 after 70 minutes::
 
 None of these sign-off runs was a release run. The part's hand-off manifest names 7a66db7 and marks it as changed,
 because the working folder held the new record and these notes.
+
+Release runs
+------------
+
+Release 1.6 is commit 8e60a2d, which differs from 6fe8715 in documents alone. We checked it out clean under the
+project's parent folder, so that the lock could be compared, with ``build/`` a link to an empty folder, and ran the two
+sign-off targets one after the other (signoff 1.6d, 8 threads each).
+
+``make signoff-part SIGNOFF_ARGS=--release`` made release 1.6's sources, synthesized the part and rebuilt runs 15 and
+27, whose final DEFs equal the earlier builds byte for byte (MD5 c8df5be8... and 852ad237...). The sign-off command
+gave ``SIGNOFF PASS`` in about 36 minutes, and the target went on to the project's checks (7 of 7), the core report
+latency and the hand-off, and ended with exit 0 after 43 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 114 s
+    PASS  gatesim      24 of 24 items passed, 940 s
+    PASS  mutants      2 of 2 items passed, 1069 s
+    PASS  clocks       16 of 16 items passed, 1638 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       20 of 20 items passed, 472 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dce: 31 passed; not applicable: antenna, rebuilt, levels
+    CORE REPORT enable 123.9 ps, 4 cycles of 909.0 ps, report 84.7 ps: 3844.6 ps of 4900.0 ps, margin 1055.4 ps
+
+``make signoff-grade GRADE_SIGNOFF_ARGS=--release`` then rebuilt run 28 in the same folder, equal byte for byte to its
+earlier build (MD5 46401b37...). The sign-off command gave ``SIGNOFF PASS`` in about 53 minutes, and the target ended
+with exit 0 after 59 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 133 s
+    PASS  clocks       16 of 16 items passed, 2724 s
+    PASS  faults       20 of 20 items passed, 448 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dce_1g2: 31 passed; not applicable: antenna, rebuilt, levels
+    CORE REPORT enable 143.5 ps, 4 cycles of 833.0 ps, report 85.8 ps: 3561.3 ps of 4900.0 ps, margin 1338.7 ps
+
+Both reports hold ``"release": true`` and no check left out. The figures are those of the record, since the layouts
+are the same, and both hand-off manifests name 8e60a2d unchanged. The mutant check left the control mutants 100 and 92
+alive at both levels, as before, and ``make formal`` proves both equivalent to the design.
